@@ -1,0 +1,189 @@
+.. ==========================================================================
+.. design_review.rst
+.. Review findings of the implementation plan
+.. ==========================================================================
+
+==============
+Design review
+==============
+
+1 Findings
+==========
+
+The plan was reviewed twice before the RTL was written, each time by working
+concrete cases through it. The table below keeps each finding with its
+failing case, its severity, the fix taken (or the reason for none) and the
+test or run that covers it. Bench runs are named by their ``+test`` argument.
+A run marked *planned* is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A 16-beat 256-bit destination burst fills 32 half-width entries in 16
+       cycles, so half the data is lost or RREADY stalls the source.
+     - serious
+     - Destination reads are 128-bit narrow bursts (ARSIZE = 4), one entry per
+       beat, taken from the byte lanes that the address selects.
+     - ``axi`` (RREADY never low outside reset, interleaved IDs),
+       ``workload`` at 150 ns
+   * - DR-2
+     - At 2x upscale each row change costs three cycles, 993.8 pixels per
+       1000 cycles.
+     - serious
+     - Second four-column window in u_hscale, loaded while the row drains.
+     - ``upscale``, goal bench_upscale_pixels_per_kcycle >= 996
+   * - DR-3
+     - The three overlap columns of every scaled stripe row pass the
+       single-port line buffers, so distinct source pixels arrive at 253/256.
+     - serious
+     - None within the macro set; the specification states the rate, and
+       fetched pixels still run at one per cycle.
+     - ``downscale``, goal bench_downscale_input_per_kcycle >= 996
+   * - DR-4
+     - Emitting whole 8 x 8 tiles from raster pixels needs seven rows of
+       storage.
+     - serious
+     - Beats leave u_pack in raster order, each one tile row, written as a
+       one-beat burst to its tile address.
+     - every case compares the whole tiled output region
+   * - DR-5
+     - pipe_rst_n in mid-frame leaves u_rd and u_wr in the old frame, waiting
+       forever.
+     - serious
+     - A reset of any domain aborts the frame in all three (flush, drain,
+       WSTRB = 0 completion, IRQ_STATUS.ABORT).
+     - ``resets``
+   * - DR-6
+     - fclk_rst_n alone with transactions outstanding gives stale beats to the
+       next frame.
+     - serious
+     - fclk_rst_n is the interface reset, asserted with the fabric's; valid
+       and ready outputs low in reset.
+     - ``resets`` (bench slave reset with fclk_rst_n; no handshake in reset)
+   * - DR-7
+     - Handshakes reset from one side hang, and a pclk reset moves pipe_clk
+       or starts a spurious frame.
+     - serious
+     - Each pair reset from both sides; PSLVERR and a 64-cycle timeout;
+       frames start only on a request's rising edge; CLKSEL is held under
+       the pipe reset.
+     - ``resets``, ``apb``
+   * - DR-8
+     - At three-cycle spacing the histogram's read collides with the write
+       of the previous value.
+     - serious
+     - Read in the slot's first cycle, write in the second from the macro's
+       read data. A later value for the same bank is read only after that
+       write, so no bypass is needed and none is built.
+     - ``hist`` (spacings two, three and four)
+   * - DR-9
+     - In scan shift the switch flops have no clock and D-pin hold arcs time
+       paths between the trees.
+     - serious
+     - The scan_shift constraints also clock the switch flops with pll_a and
+       pll_b; matched scan_clk delays; lockup latches.
+     - sign-off timing in scan_shift (*planned*: scan stitching)
+   * - DR-10
+     - pipe_clk insertion from the corner root is about 450 ps against 350.
+     - serious
+     - Spine of buffers on upper layers to one tap per region, unit clock
+       gates at the taps; a trial tree on the first floorplan.
+     - clock report script on the trial tree (*planned* on the final layout)
+   * - DR-11
+     - Macros clocked early use the skew budget and still need hold repair at
+       FF.
+     - serious
+     - Macro clock pins balanced with their flops; delay cells at macro
+       inputs; register file write masks tied high.
+     - sign-off hold at FF (*planned*)
+   * - DR-12
+     - An fclk root at the south-east corner runs 358 um before any fanout.
+     - serious
+     - Each root and its reset synchronizer sit where the clock enters.
+     - clock report script (fclk)
+   * - DR-13
+     - The north band's west half is too narrow for three regfile pairs.
+     - minor
+     - Band split at 95 and 70 um.
+     - floorplan check script
+   * - DR-14
+     - A macro-launched stage has about 650 ps, not 800.
+     - minor
+     - Stated in the pipeline rules.
+     - placed timing at SS
+   * - DR-15
+     - Vertical down with horizontal up runs at about 0.66 of a pixel per
+       cycle.
+     - minor
+     - Stated in the specification.
+     - ``low`` (case mixed, rate printed and checked)
+   * - DR-16
+     - The destination FIFO holds only 256 ns of pixels.
+     - minor
+     - 150 ns is the stated latency for the full rate.
+     - throughput runs at 150 ns
+   * - DR-17
+     - The cells shift the duty cycle, so a bare 500 ps bound fails on a
+       netlist with no switch.
+     - minor
+     - On the netlist pulses are compared with steady-state pulses at the
+       same node.
+     - switchover simulation (RTL now, netlist *planned*)
+   * - DR-18
+     - A switch away from a stopped source never completes.
+     - minor
+     - Stated; pipe_rst_n is the recovery (see R2-3).
+     - switchover simulation, ``clkswitch``
+
+2 Second review
+===============
+
+The second review found four further cases. All four held for the plan and
+were fixed as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Scaled stripes end inside a 256-bit output beat, so a later stripe's
+       first beat overwrites the earlier stripe's pixels.
+     - serious
+     - Stripes are defined in output columns, STRIPE_WIDTH and OUT_WIDTH are
+       multiples of 8, so every stripe starts on a tile column and no beat
+       or destination entry is shared.
+     - ``stripes`` (three scaled stripes), ``low`` (case mixed)
+   * - R2-2
+     - The plan said both that a pclk reset aborts a frame and that it does
+       not disturb it.
+     - serious
+     - The abort rule holds for all three resets; the other sentence is gone.
+     - ``resets`` (pclk_rst_n in mid-frame)
+   * - R2-3
+     - pipe_rst_n with the reset source stopped hangs: the reset synchronizer
+       never releases and CLKSEL cannot reach the switch.
+     - serious
+     - The reset source is pll_a; pipe_rst_n clears both enables with no
+       clock; CLKSEL is a pclk register under the pipe reset, read by the
+       switch's own synchronizers.
+     - ``clkswitch``, switchover simulation (stopped source)
+   * - R2-4
+     - An access that timed out with PSLVERR still takes effect when
+       pipe_clk returns.
+     - serious
+     - After a timeout the pipe domain is held in reset until it shows a
+       clock edge, which discards the request; accesses end with PSLVERR
+       until then.
+     - ``apb`` (START with pll_a stopped, no later traffic)

@@ -1,0 +1,407 @@
+.. ==========================================================================
+.. specification.rst
+.. Composition engine specification
+.. ==========================================================================
+
+=====================================
+aurichalcite-dpu composition engine
+=====================================
+
+1 Design
+========
+
+The block is one display pipe's 2D composition engine. It reads a source
+surface and a destination surface over one AXI4 read master, scales the
+source, converts its color, blends it over the destination, dithers the
+result and writes it back in 8 x 8 pixel tiles over an AXI4 write master.
+Software programs it over APB. The pixel pipeline runs on pipe_clk, which is
+1.0 GHz in high mode and 600 MHz in low mode. It delivers one output pixel per
+pipe_clk cycle when unscaled or upscaling, and consumes one fetched input
+pixel per cycle when downscaling.
+
+The block is implemented flat as one level, ``dpu``. Port and register
+details are in the interface document (*aurichalcite-dpu interface*).
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+The five clock inputs are asynchronous to each other.
+
+========= ================= ========= =====================================
+Clock     Source            Frequency Use
+========= ================= ========= =====================================
+pll_a     display PLL A     1000 MHz  pipe_clk in high mode
+pll_b     display PLL B     600 MHz   pipe_clk in low mode
+fclk      fabric            800 MHz   AXI masters, FIFO fabric sides
+pclk      APB               100 MHz   register file
+scan_clk  tester            100 MHz   every flop, scan shift only
+========= ================= ========= =====================================
+
+pipe_clk is the output of a glitch-free switch (``clock_switch``) that selects
+pll_a (CLKSEL = 0) or pll_b (CLKSEL = 1). The switch brings CLKSEL into the
+pll_a and pll_b domains through two-flop synchronizers on each source's
+falling edge, and brings each side's enable into the other side the same way.
+A side enables only after its synchronized select is set and the other side's
+synchronized enable is low. Each source is gated by an ICG, and the two gated
+clocks are combined by an OR gate. The switch therefore stops pipe_clk for a
+few cycles and never produces a pulse shorter than the faster source's half
+period (500 ps). The switch finishes within eight pll_b cycles (13.3 ns) of a
+CLKSEL change reaching it, in both directions and at any source phase.
+
+A switch away from a source that has stopped cannot finish. pipe_rst_n is the
+recovery: it clears both switch enables asynchronously and returns CLKSEL to
+its reset value (pll_a). CLKSEL is held in the pclk domain under the pipe
+reset, not the pclk reset, so it can be written while pipe_clk is stopped or
+the pipe domain is in reset. Software that finds pll_a stopped selects pll_b,
+and the pll_b side enables because the pll_a enable is already low.
+
+A scan clock mux (``clock_mux2``) follows the switch and each of the fclk and
+pclk ports, and selects scan_clk while scan_mode is high. These three muxes are
+the clock roots. Every unit has its own clock gate (``clock_gate``, ICG with
+its test enable on scan_en).
+
+2.2 Modes
+---------
+
+Three modes are signed off on the same routed database.
+
+=========== ============================================ ======================================
+Mode        Case analysis                                Clocks timed
+=========== ============================================ ======================================
+high        scan_mode = 0, scan_en = 0, switch on pll_a  pll_a through the switch, pll_b switch side, fclk, pclk
+low         scan_mode = 0, scan_en = 0, switch on pll_b  pll_b through the switch, pll_a switch side, fclk, pclk
+scan_shift  scan_mode = 1, scan_en = 1                   scan_clk at every root, pll_a and pll_b on the switch flops
+=========== ============================================ ======================================
+
+2.3 Resets
+----------
+
+Each domain has an active-low reset port, asserted asynchronously and
+released through a two-flop synchronizer in its domain: pipe_rst_n (pipe
+domain and the clock switch), fclk_rst_n and pclk_rst_n. All other flops use a
+synchronous reset from the synchronizer output, because the kit's scan flops
+have no asynchronous reset. In scan_mode the synchronizer outputs are forced
+inactive.
+
+A reset of any one domain aborts a running frame in all three. The reset
+state of each domain is synchronized into the other two, and the frame
+handshake (section 6) also shows a reset as a dropped acknowledge.
+
+============ ===================================================================
+Reset alone  Effect
+============ ===================================================================
+pipe_rst_n   Pipe domain and clock switch reset; CLKSEL returns to pll_a. The
+             fclk side aborts: u_rd stops issuing, keeps RREADY high and
+             discards read data until nothing is outstanding; u_wr completes a
+             write whose address it has sent with WSTRB = 0 and collects every
+             write response. The pclk side sets IRQ_STATUS.ABORT.
+fclk_rst_n   fclk units reset (RREADY, BREADY, ARVALID, AWVALID, WVALID low).
+             Asserted only together with the fabric's reset of these ports, so
+             no transaction is outstanding across it. The pipe flushes and the
+             pclk side sets IRQ_STATUS.ABORT.
+pclk_rst_n   Register file reset; CLKSEL keeps its value, so pipe_clk does not
+             move. The frame request drops, so the pipe flushes and the fclk
+             side aborts as for pipe_rst_n.
+============ ===================================================================
+
+Every two-clock FIFO and every request/acknowledge pair between two domains
+is reset while either domain is in reset. While the pipe or fclk domain is in
+reset, START, table and histogram accesses end with PSLVERR and no effect.
+
+Each reset must be asserted for at least 40 ns (four pclk cycles), with its
+domain's clock running, except that pipe_rst_n clears the switch with no
+clock. The length is set by the slowest observer: pclk must sample the pipe
+and fclk reset states, and CLKSEL must return to its reset value in the pclk
+domain before the switch leaves reset. A domain leaves reset two cycles of its
+own clock after the port is released. No port accepts a transfer while the
+logic behind it is in reset: APB waits with PREADY low, and the AXI masters
+keep their valid and ready outputs low.
+
+3 Frame and pipeline
+====================
+
+3.1 Surfaces
+------------
+
+Every surface is RGB10A2, 32 bits per pixel: A in bits [31:30], R in
+[29:20], G in [19:10] and B in [9:0].
+
+============ ======== ==================================================================
+Surface      Layout   Address of pixel (x, y)
+============ ======== ==================================================================
+source       linear   SRC_BASE + y * SRC_STRIDE + 4 * x
+destination  linear   DST_BASE + y * DST_STRIDE + 4 * x
+output       tiled    OUT_BASE + (y / 8) * OUT_PITCH + (x / 8) * 256 + (y % 8) * 32 + 4 * (x % 8)
+============ ======== ==================================================================
+
+The destination has the output's size. It is read only when CTRL.BLEND is
+set. OUT_WIDTH is a multiple of 8, so every output beat is one full tile row.
+
+3.2 Stripes
+-----------
+
+The output is processed in vertical stripes of STRIPE_WIDTH output columns, a
+multiple of 8. Stripe k covers the output columns X0 = k * STRIPE_WIDTH to
+X0 + n - 1, where n = min(STRIPE_WIDTH, OUT_WIDTH - X0). Stripes run left to
+right; inside a stripe the rows run top to bottom. Every stripe starts and
+ends on a tile column, so no output beat or destination entry is shared by two
+stripes.
+
+The horizontal step h = HSTEP / 65536 and the vertical step v = VSTEP / 65536
+give the source position of output pixel (x, y) as (x * h, y * v). A step of
+exactly 1.0 (0x10000) bypasses its filter.
+
+For stripe k the virtual source columns are:
+
+* h = 1.0: c = X0 ... X0 + n - 1, one output each.
+* otherwise, with P0 = X0 * HSTEP and PL = (X0 + n - 1) * HSTEP (16 fraction
+  bits): c = floor(P0) - 1 ... floor(PL) + 2.
+
+A virtual column c reads source column clamp(c, 0, SRC_WIDTH - 1). The fetched
+range of a stripe is CS = clamp(cfirst) to CE = clamp(clast), at most 256
+pixels. The line buffers hold column CS at address 0.
+
+The source rows fetched for every stripe are 0 to RL, where
+RL = min(OUT_HEIGHT - 1, SRC_HEIGHT - 1) when v = 1.0, and otherwise
+RL = clamp(floor((OUT_HEIGHT - 1) * VSTEP / 65536) + VTAPS - 1 - (VTAPS - 1) / 2,
+0, SRC_HEIGHT - 1).
+
+START is refused with PSLVERR (section 6) when any of these holds:
+OUT_WIDTH is 0 or not a multiple of 8, OUT_HEIGHT, SRC_WIDTH or SRC_HEIGHT is
+0, STRIPE_WIDTH is 0 or not a multiple of 8, a step is below 0x01000, h = 1.0
+and STRIPE_WIDTH > 256, or h is not 1.0 and
+floor((STRIPE_WIDTH - 1) * HSTEP / 65536) > 251.
+
+3.3 Vertical filter
+-------------------
+
+The vertical filter has VTAPS taps (3 to 5; 4 in this design) and VTAPS + 1
+line buffers. For output row y, Q = y * VSTEP, the phase is Q[15:11] and
+the taps read rows r_i = clamp(floor(Q / 65536) - (VTAPS - 1) / 2 + i, 0,
+SRC_HEIGHT - 1) for i = 0 ... VTAPS - 1. Per color component, with the 10-bit
+source value p_i and the signed 9-bit coefficient c_i of the VCOEF word at the
+phase::
+
+    vout = clamp((sum(c_i * p_i) + 16) >> 5, 0, 4095)
+
+With v = 1.0 only row clamp(y) is read and vout = 4 * p. Alpha is taken from
+the centre tap, i = (VTAPS - 1) / 2. The shift is arithmetic.
+
+Source row r is stored in line buffer r mod (VTAPS + 1), counting rows without
+a break across stripes. A row is written only when no output row still needs
+the row that the same buffer holds, and an output row is read only when all
+its rows are complete. The single-port buffers are never read and written in
+one cycle, because the row being written is never one that is read.
+
+3.4 Horizontal filter
+---------------------
+
+The horizontal filter has four taps, a four-pixel window and a second window.
+For output x of a stripe, P = x * HSTEP, the phase is P[15:11] and the window
+holds virtual columns floor(P / 65536) - 1 ... floor(P / 65536) + 2. With
+w_i the 12-bit vertical outputs and c_i the HCOEF coefficients::
+
+    hout = clamp((sum(c_i * w_i) + 64) >> 7, 0, 4095)
+
+With h = 1.0 each column is one output, unchanged. Alpha is w_1's.
+
+The second window is loaded with the next row's first four columns while the
+current row's last outputs drain, so a row change costs no output cycle when
+upscaling.
+
+Coefficient words hold c0 in bits [8:0], c1 [17:9], c2 [26:18], c3 [35:27]
+and c4 [44:36], each signed with 128 as unity. Bit 45 is stored but unused.
+
+3.5 Color
+---------
+
+Two 3 x 3 matrices follow in series (CSC1, then CSC2). For each output
+component i, with signed 14-bit coefficients M_ij (1024 is unity) and signed
+13-bit offsets OFF_i::
+
+    out_i = clamp(((sum_j M_ij * in_j + 512) >> 10) + OFF_i, 0, 4095)
+
+Then, when CTRL.LUT is set, each component passes its own LUT (R, G, B). The
+12-bit value splits into index c[11:4] and fraction f = c[3:0]. The LUT word
+holds an unsigned 16-bit base in [15:0] and a signed 16-bit slope in [31:16]::
+
+    lut = clamp(base + ((slope * f) >> 4), 0, 65535) >> 4
+
+Alpha passes unchanged.
+
+3.6 Blend and dither
+--------------------
+
+With CTRL.BLEND clear the color output passes on and alpha is the source's.
+With it set, a2 is the source alpha (CTRL.ALPHA_DST = 0) or the destination
+pixel's A field (1)::
+
+    a8  = ((85 * a2) * (GALPHA + 1)) >> 8
+    d   = 4 * dst10
+    out = d + ((a8 * (s - d) + 128) >> 8)
+
+and the output alpha is the destination's. With CTRL.DITHER set, each 12-bit
+component becomes out10 = min((4 * c + B[y % 4][x % 4]) >> 4, 1023) with the
+4 x 4 ordered matrix below, and otherwise out10 = min((c + 2) >> 2, 1023).
+Here x and y are frame coordinates of the output pixel::
+
+    B = [[ 0,  8,  2, 10],
+         [12,  4, 14,  6],
+         [ 3, 11,  1,  9],
+         [15,  7, 13,  5]]
+
+3.7 Histogram
+-------------
+
+With CTRL.HIST set, each output pixel adds one to bin
+L = (77 * R + 150 * G + 29 * B) >> 10 of its 10-bit output components. Bins
+saturate at 2^24 - 1. Bank 0 takes the even-numbered pixels of the frame and
+bank 1 the odd ones, counted from 0 at START, so a bank receives at most one
+value every two cycles.
+
+A value arriving for a bank at cycle t is read from the bank in cycle t, and
+the incremented count is written in cycle t + 1, straight from the macro's
+read data. The bin is therefore written two cycles after the value arrives. A
+later value for the same bank arrives at t + 2 or later, and its read comes
+after the write, so no bypass is needed and none is built. An APB read of bin i
+returns the sum of both banks' counts (up to 25 bits). HIST_CLEAR zeroes both
+banks in 256 pipe_clk cycles.
+
+3.8 Rates
+---------
+
+In an unscaled pass the pipeline produces one output pixel per pipe_clk cycle
+once its FIFOs are primed. Upscaling gives the same rate, because the second
+window hides the row change. Downscaling consumes one fetched input pixel per
+cycle. In a scaled pass every fetched pixel, the overlap included, passes the
+single-port line buffers at one per cycle, so distinct source pixels arrive at
+253/256 of the clock (988 Mpixel/s in high mode). A pass that scales down
+vertically while it scales up horizontally writes one buffer per output row
+while it reads the others, and runs at about 0.66 output pixels per cycle.
+The full rate holds with a read latency up to 150 ns: the destination FIFO
+holds 256 ns of pixels at 1.0 Gpixel/s.
+
+4 Memories
+==========
+
+The 22 macros at VTAPS = 4 are the kit's fakeram views. Each has a single
+typical Liberty view, so every timing and power figure that depends on them is
+an estimate, and sign-off derates them by 10%.
+
+================= ================== ============ ===== ============================
+Use               Macro              Size (um)    Count Clocks
+================= ================== ============ ===== ============================
+source FIFO       fakeregfile_64x64  8.36 x 28.0  4     write fclk, read pipe_clk
+destination FIFO  fakeregfile_64x64  8.36 x 28.0  2     write fclk, read pipe_clk
+output FIFO       fakeregfile_64x64  8.36 x 28.0  4     write pipe_clk, read fclk
+line buffers      fakeram7_256x32    8.36 x 42.0  5     pipe_clk
+LUTs              fakeram7_256x32    8.36 x 42.0  3     pipe_clk
+histogram banks   fakeram7_256x32    8.36 x 42.0  2     pipe_clk
+coefficient       fakeram_32x46      6.08 x 11.2  2     pipe_clk
+================= ================== ============ ===== ============================
+
+Each macro stands behind a wrapper (``regfile_64x64``, ``sram_256x32``,
+``sram_32x46``). A read returns data one cycle after the read enable; the data
+holds until the next read. A write to the same word in the same cycle as a
+read of it is never made. The register file's write mask is tied high.
+
+5 Pipeline structure
+====================
+
+At the slow corner a flop-to-flop stage has about 800 ps of logic and a stage
+launched from a macro about 650 ps. Each stage holds at most one
+partial-product reduction or one carry-propagate adder of 24 bits or less.
+The pixel path is free-running from the horizontal filter's output to u_pack,
+with a valid bit per stage. u_hscale issues an output pixel only when u_pack
+reports room in the output FIFO for every pixel in flight and, when blending,
+u_blend reports a destination pixel for it. u_vscale issues a column only
+when u_hscale's input buffer has a free entry for it.
+
+6 Control
+=========
+
+6.1 Frame handshake
+-------------------
+
+START raises the frame request in the pclk domain. The pipe and fclk domains
+synchronize it. On its rising edge each copies the frame registers, starts,
+and raises its acknowledge. The START access completes with OKAY when both
+acknowledges are seen, or with PSLVERR after 64 pclk cycles without them. A
+domain raises done when its part of the frame is complete: the pipe when
+u_pack has pushed the last beat and the histogram is idle, fclk when every
+write response has arrived. With both done seen, the pclk side sets
+IRQ_STATUS.DONE and drops the request. Each domain drops acknowledge and done
+when it sees the request low and it is idle. STATUS.BUSY is set from START
+until both acknowledges have dropped.
+
+A domain that sees the request drop while it is busy aborts: it flushes or
+drains and then drops its acknowledge. A domain leaving reset with the request
+high does not start, because only a rising edge starts it, so the pclk side
+sees its acknowledge low and aborts the frame. After a START timeout the pclk
+side drops the request and holds the pipe domain in reset (not the switch)
+until the pipe domain shows one pipe_clk edge in reset. Accesses that need the
+pipe domain end with PSLVERR until then. A request that timed out therefore has
+no later effect.
+
+6.2 Table access
+----------------
+
+LUT, coefficient and histogram accesses and HIST_CLEAR go over one
+request/acknowledge pair into the pipe domain, with selector, address, write
+flag and data held while the request is high, and read data held while the
+acknowledge is high. They are allowed only while STATUS.BUSY is clear; during a
+frame they end with PSLVERR and no effect. The 64-cycle timeout applies, with
+the same recovery as for START.
+
+7 Unit interfaces
+=================
+
+Signals named ``*_rst_n`` are synchronized active-low resets of the named
+domain. ``cfg_*`` are frame registers copied at the frame's start and stable
+until the next one. Pulses last one cycle of the unit's clock.
+
+7.1 Clock units
+---------------
+
+``clock_pipe`` (u_clk_pipe): inputs pll_a, pll_b, scan_clk, scan_mode,
+pipe_rst_n (port), clksel (pclk domain level), pipe_hold (pclk domain level,
+1 holds the pipe domain in reset); outputs pipe_clk (root), pipe_rst_n_s (pipe
+domain), pipe_rst_seen (pipe_clk flop, 1 after a pipe_clk edge while in
+reset), sel_a, sel_b (switch enables, for status).
+
+``clock_root`` (u_clk_fabric, u_clk_apb): inputs clk (port), scan_clk,
+scan_mode, rst_n (port); outputs clk_root, rst_n_s.
+
+7.2 Pipe control
+----------------
+
+``pipe_control`` (u_pipe_ctrl) is the pipe side of both handshakes and runs on
+the ungated pipe_clk root. It
+gives the pipe units ``frame_start`` (pulse, cfg valid from this cycle),
+``frame_abort`` (pulse: flush and go idle), ``pipe_active`` (clock gate enable
+for the pipe units), the table strobe ``tbl_stb`` with ``tbl_sel[2:0]``,
+``tbl_addr[7:0]``, ``tbl_write``, ``tbl_wdata[45:0]``, and takes each unit's
+``tbl_done`` pulse and ``tbl_rdata``. Selectors: 0 LUT R, 1 LUT G, 2 LUT B,
+3 HCOEF, 4 VCOEF, 5 histogram bin, 6 histogram clear.
+
+``fabric_control`` (u_fab_ctrl) is the fclk side of the frame handshake.
+It gives ``frame_start``, ``frame_abort`` and ``fclk_active`` to u_rd and u_wr
+and takes their idle and done levels.
+
+7.3 Pixel streams
+-----------------
+
+============================== ================ =========================================
+Stream                         Signals          Notes
+============================== ================ =========================================
+u_unpack to u_vscale           lb_wr_en, lb_wr_addr[7:0], lb_wr_data[31:0], lb_wr_last   a row starts only when lb_row_free
+u_vscale to u_hscale           col_valid, col_data[37:0], col_last, col_credit           one credit per free input entry
+u_hscale to u_color            pix_valid, pix_data[37:0], pix_x[1:0], pix_y[1:0]           pix_issue pulses at issue
+u_color to u_blend             valid, data[37:0], x[1:0], y[1:0]                          fixed latency
+u_blend to u_pack and u_hist   valid, pixel[31:0]                                          dithered output pixel
+============================== ================ =========================================
+
+Pixel words inside the pipe are {A[1:0], R[11:0], G[11:0], B[11:0]}.
