@@ -95,9 +95,10 @@ Reset alone  Effect
 ============ ===================================================================
 pipe_rst_n   Pipe domain and clock switch reset; CLKSEL returns to pll_a. The
              fclk side aborts: u_rd stops issuing, keeps RREADY high and
-             discards read data until nothing is outstanding; u_wr completes a
-             write whose address it has sent with WSTRB = 0 and collects every
-             write response. The pclk side sets IRQ_STATUS.ABORT.
+             discards read data until nothing is outstanding; u_wr presents
+             every write address together with its data, so a write it has
+             started completes with that data, and it collects every write
+             response. The pclk side sets IRQ_STATUS.ABORT.
 fclk_rst_n   fclk units reset (RREADY, BREADY, ARVALID, AWVALID, WVALID low).
              Asserted only together with the fabric's reset of these ports, so
              no transaction is outstanding across it. The pipe flushes and the
@@ -108,7 +109,9 @@ pclk_rst_n   Register file reset; CLKSEL keeps its value, so pipe_clk does not
 ============ ===================================================================
 
 Every two-clock FIFO and every request/acknowledge pair between two domains
-is reset while either domain is in reset. While the pipe or fclk domain is in
+is reset while either domain is in reset. After an abort each domain also
+holds its FIFO sides in reset for 32 cycles, which empties them, so a later
+frame never sees an aborted frame's entries. While the pipe or fclk domain is in
 reset, START, table and histogram accesses end with PSLVERR and no effect.
 
 Each reset must be asserted for at least 40 ns (four pclk cycles), with its
@@ -157,8 +160,8 @@ exactly 1.0 (0x10000) bypasses its filter.
 For stripe k the virtual source columns are:
 
 * h = 1.0: c = X0 ... X0 + n - 1, one output each.
-* otherwise, with P0 = X0 * HSTEP and PL = (X0 + n - 1) * HSTEP (16 fraction
-  bits): c = floor(P0) - 1 ... floor(PL) + 2.
+* otherwise, with P0 = X0 * HSTEP and PL = (X0 + n - 1) * HSTEP:
+  c = floor(P0 / 65536) - 1 ... floor(PL / 65536) + 2.
 
 A virtual column c reads source column clamp(c, 0, SRC_WIDTH - 1). The fetched
 range of a stripe is CS = clamp(cfirst) to CE = clamp(clast), at most 256
@@ -168,6 +171,11 @@ The source rows fetched for every stripe are 0 to RL, where
 RL = min(OUT_HEIGHT - 1, SRC_HEIGHT - 1) when v = 1.0, and otherwise
 RL = clamp(floor((OUT_HEIGHT - 1) * VSTEP / 65536) + VTAPS - 1 - (VTAPS - 1) / 2,
 0, SRC_HEIGHT - 1).
+
+A stripe is never wider than the output, so STRIPE_WIDTH may exceed
+OUT_WIDTH. Because the span of a scaled stripe is at most
+floor((n - 1) * h) + 5 columns, the last rule below keeps every stripe within
+the 256-entry line buffers.
 
 START is refused with PSLVERR (section 6) when any of these holds:
 OUT_WIDTH is 0 or not a multiple of 8, OUT_HEIGHT, SRC_WIDTH or SRC_HEIGHT is
@@ -179,7 +187,9 @@ floor((STRIPE_WIDTH - 1) * HSTEP / 65536) > 251.
 -------------------
 
 The vertical filter has VTAPS taps (3 to 5; 4 in this design) and VTAPS + 1
-line buffers. For output row y, Q = y * VSTEP, the phase is Q[15:11] and
+line buffers. Tap i uses coefficient c_i of the VCOEF word, so c3 and c4
+are unused at VTAPS = 3 and c4 at VTAPS = 4. For output row y, Q = y * VSTEP,
+the phase is Q[15:11] and
 the taps read rows r_i = clamp(floor(Q / 65536) - (VTAPS - 1) / 2 + i, 0,
 SRC_HEIGHT - 1) for i = 0 ... VTAPS - 1. Per color component, with the 10-bit
 source value p_i and the signed 9-bit coefficient c_i of the VCOEF word at the
@@ -243,7 +253,8 @@ pixel's A field (1)::
     d   = 4 * dst10
     out = d + ((a8 * (s - d) + 128) >> 8)
 
-and the output alpha is the destination's. With CTRL.DITHER set, each 12-bit
+and the output alpha is the destination's. The result lies between s and d,
+so it needs no clamp. With CTRL.DITHER set, each 12-bit
 component becomes out10 = min((4 * c + B[y % 4][x % 4]) >> 4, 1023) with the
 4 x 4 ordered matrix below, and otherwise out10 = min((c + 2) >> 2, 1023).
 Here x and y are frame coordinates of the output pixel::
@@ -260,7 +271,8 @@ With CTRL.HIST set, each output pixel adds one to bin
 L = (77 * R + 150 * G + 29 * B) >> 10 of its 10-bit output components. Bins
 saturate at 2^24 - 1. Bank 0 takes the even-numbered pixels of the frame and
 bank 1 the odd ones, counted from 0 at START, so a bank receives at most one
-value every two cycles.
+value every two cycles. Stripes are multiples of 8 wide, so the bank of a
+pixel is its x coordinate's lowest bit.
 
 A value arriving for a bank at cycle t is read from the bank in cycle t, and
 the incremented count is written in cycle t + 1, straight from the macro's
@@ -283,6 +295,16 @@ vertically while it scales up horizontally writes one buffer per output row
 while it reads the others, and runs at about 0.66 output pixels per cycle.
 The full rate holds with a read latency up to 150 ns: the destination FIFO
 holds 256 ns of pixels at 1.0 Gpixel/s.
+
+3.9 Undefined cases
+-------------------
+
+The engine reads its inputs while it writes the output, so an output surface
+that overlaps the source or the destination gives undefined pixels. So does
+an OUT_PITCH smaller than one tile row (256 bytes for every 8 pixels of
+OUT_WIDTH). The LUTs, the coefficient tables and the histogram are not reset,
+so their contents are undefined until software writes them or clears the
+histogram.
 
 4 Memories
 ==========

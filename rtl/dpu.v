@@ -219,6 +219,7 @@ module dpu #(
     wire         pipe_frame_start;
     wire         pipe_frame_abort;
     wire         pipe_active;
+    wire         pipe_fifo_flush;
     wire         tbl_stb;
     wire [2:0]   tbl_sel_p;
     wire [7:0]   tbl_addr_p;
@@ -243,6 +244,7 @@ module dpu #(
         .frame_start  (pipe_frame_start),
         .frame_abort  (pipe_frame_abort),
         .pipe_active  (pipe_active),
+        .fifo_flush   (pipe_fifo_flush),
         .pack_done    (pack_done),
         .hist_idle    (hist_idle),
         .tbl_req      (tbl_req),
@@ -268,6 +270,7 @@ module dpu #(
     wire fclk_frame_start;
     wire fclk_frame_abort;
     wire fclk_active;
+    wire fclk_fifo_flush;
     wire rd_idle;
     wire rd_err;
     wire wr_done;
@@ -285,6 +288,7 @@ module dpu #(
         .frame_start  (fclk_frame_start),
         .frame_abort  (fclk_frame_abort),
         .fclk_active  (fclk_active),
+        .fifo_flush   (fclk_fifo_flush),
         .rd_idle      (rd_idle),
         .rd_err       (rd_err),
         .wr_done      (wr_done),
@@ -295,6 +299,10 @@ module dpu #(
     // ------------------------------------------------------------------------
     // Fetch (fclk) and input FIFOs
     // ------------------------------------------------------------------------
+
+    // FIFO sides also reset during the flush that follows an abort
+    wire fifo_fclk_rst_n = fclk_rst_n_s & ~fclk_fifo_flush;
+    wire fifo_pipe_rst_n = pipe_rst_n_s & ~pipe_fifo_flush;
 
     wire         src_push;
     wire [255:0] src_wdata;
@@ -359,13 +367,13 @@ module dpu #(
         .WIDTH (256)
     ) u_src_fifo (
         .wclk     (fclk_root),
-        .wrst_n   (fclk_rst_n_s),
+        .wrst_n   (fifo_fclk_rst_n),
         .w_active (fclk_active),
         .w_push   (src_push),
         .w_data   (src_wdata),
         .w_level  (src_wlevel),
         .rclk     (pipe_clk),
-        .rrst_n   (pipe_rst_n_s),
+        .rrst_n   (fifo_pipe_rst_n),
         .r_active (pipe_active),
         .r_pop    (src_pop),
         .r_data   (src_rdata),
@@ -377,13 +385,13 @@ module dpu #(
         .WIDTH (128)
     ) u_dst_fifo (
         .wclk     (fclk_root),
-        .wrst_n   (fclk_rst_n_s),
+        .wrst_n   (fifo_fclk_rst_n),
         .w_active (fclk_active),
         .w_push   (dst_push),
         .w_data   (dst_wdata),
         .w_level  (dst_wlevel),
         .rclk     (pipe_clk),
-        .rrst_n   (pipe_rst_n_s),
+        .rrst_n   (fifo_pipe_rst_n),
         .r_active (pipe_active),
         .r_pop    (dst_pop),
         .r_data   (dst_rdata),
@@ -621,13 +629,13 @@ module dpu #(
         .WIDTH (256)
     ) u_out_fifo (
         .wclk     (pipe_clk),
-        .wrst_n   (pipe_rst_n_s),
+        .wrst_n   (fifo_pipe_rst_n),
         .w_active (pipe_active),
         .w_push   (out_push),
         .w_data   (out_wdata),
         .w_level  (out_wlevel),
         .rclk     (fclk_root),
-        .rrst_n   (fclk_rst_n_s),
+        .rrst_n   (fifo_fclk_rst_n),
         .r_active (fclk_active),
         .r_pop    (out_pop),
         .r_data   (out_rdata),

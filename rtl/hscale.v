@@ -1,0 +1,446 @@
+// ============================================================================
+// hscale.v
+// Horizontal filter and coefficient tables
+// ============================================================================
+
+module hscale (
+    input             clk,
+    input             rst_n,
+    input             active,
+    input             scan_en,
+    input             frame_start,
+    input             frame_abort,
+    input      [12:0] cfg_src_width,
+    input      [12:0] cfg_out_width,
+    input      [12:0] cfg_out_height,
+    input      [17:0] cfg_hstep,
+    input      [9:0]  cfg_stripe_width,
+    input             col_valid,
+    input      [37:0] col_data,
+    input             col_last,
+    output reg        col_credit,
+    input             vcoef_rd,
+    input      [4:0]  vcoef_phase,
+    output reg [45:0] vcoef_data,
+    input             tbl_stb,
+    input      [2:0]  tbl_sel,
+    input      [7:0]  tbl_addr,
+    input             tbl_write,
+    input      [45:0] tbl_wdata,
+    output reg        tbl_done,
+    output reg [45:0] tbl_rdata,
+    input             out_room,
+    input             dst_room,
+    output            pix_issue,
+    output reg        pix_valid,
+    output reg [37:0] pix_data,
+    output reg [1:0]  pix_x,
+    output reg [1:0]  pix_y
+);
+
+    localparam [2:0] SEL_HCOEF = 3'd3;
+    localparam [2:0] SEL_VCOEF = 3'd4;
+
+    wire gclk;
+
+    clock_gate u_cg (
+        .clk         (clk),
+        .enable      (active),
+        .test_enable (scan_en),
+        .gclk        (gclk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Frame registers
+    // ------------------------------------------------------------------------
+
+    reg [12:0] src_width;
+    reg [12:0] out_width;
+    reg [12:0] out_height;
+    reg [17:0] hstep;
+    reg [9:0]  stripe_width;
+
+    always @(posedge gclk) begin
+        if (!rst_n) begin
+            src_width    <= 13'd0;
+            out_width    <= 13'd0;
+            out_height   <= 13'd0;
+            hstep        <= 18'd0;
+            stripe_width <= 10'd0;
+        end else if (frame_start) begin
+            src_width    <= cfg_src_width;
+            out_width    <= cfg_out_width;
+            out_height   <= cfg_out_height;
+            hstep        <= cfg_hstep;
+            stripe_width <= cfg_stripe_width;
+        end
+    end
+
+    wire h_bypass = (hstep == 18'h10000);
+
+    // ------------------------------------------------------------------------
+    // Stripe geometry
+    // ------------------------------------------------------------------------
+
+    reg         geometry_start;
+    reg  [12:0] x0;
+    wire        geometry_done;
+    wire [9:0]  stripe_count;
+    wire [30:0] first_position;
+
+    stripe_geometry u_geometry (
+        .clk          (gclk),
+        .rst_n        (rst_n),
+        .start        (geometry_start),
+        .x0           (x0),
+        .hstep        (hstep),
+        .vstep        (18'h10000),
+        .src_width    (src_width),
+        .src_height   (13'd1),
+        .out_width    (out_width),
+        .out_height   (out_height),
+        .stripe_width (stripe_width),
+        .done         (geometry_done),
+        .n            (stripe_count),
+        .cfirst       (),
+        .clast        (),
+        .cs           (),
+        .ce           (),
+        .p0           (first_position),
+        .rl           ()
+    );
+
+    // ------------------------------------------------------------------------
+    // Column input buffer
+    // ------------------------------------------------------------------------
+
+    reg  [37:0] entry [0:15];
+    reg  [3:0]  write_ptr;
+    reg  [3:0]  read_ptr;
+    reg  [4:0]  level;
+
+    wire        pop;
+    wire [37:0] head = entry[read_ptr];
+
+    integer e;
+
+    always @(posedge gclk) begin
+        if (!rst_n) begin
+            for (e = 0; e < 16; e = e + 1)
+                entry[e] <= 38'd0;
+        end else if (col_valid) begin
+            entry[write_ptr] <= col_data;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (!rst_n || frame_abort) begin
+            write_ptr  <= 4'd0;
+            read_ptr   <= 4'd0;
+            level      <= 5'd0;
+            col_credit <= 1'b0;
+        end else begin
+            col_credit <= pop;
+            level      <= level + {4'd0, col_valid} - {4'd0, pop};
+            if (col_valid)
+                write_ptr <= write_ptr + 4'd1;
+            if (pop)
+                read_ptr <= read_ptr + 4'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output sequence and phase
+    // ------------------------------------------------------------------------
+
+    reg         frame_on;
+    reg         stripe_on;
+    reg  [9:0]  stripe_n;
+    reg  [4:0]  first_phase;
+    reg  [18:0] first_sum;
+    reg  [9:0]  out_x;
+    reg  [12:0] out_y;
+    reg  [4:0]  phase;
+    reg  [18:0] frac_sum;
+
+    // Window queue: entries 0-3 hold the current window, 4-7 the next one
+    reg  [37:0] window [0:7];
+    reg  [3:0]  held;
+    reg  [2:0]  advance;
+
+    wire [3:0]  need      = h_bypass ? 4'd1 : 4'd4;
+    wire        row_end   = (out_x == stripe_n - 10'd1);
+    wire        frame_row = (out_y == out_height - 13'd1);
+    wire        issue     = stripe_on && (held >= {1'b0, advance} + need) && out_room && dst_room;
+    wire [2:0]  shift     = (held < {1'b0, advance}) ? held[2:0] : advance;
+    wire [3:0]  remaining = held - {1'b0, shift};
+    wire [13:0] next_x0   = {1'b0, x0} + {4'b0, stripe_width};
+
+    assign pop       = (level != 5'd0) && (remaining < 4'd8);
+    assign pix_issue = issue;
+
+    wire [4:0]  phase_next = (geometry_done && !stripe_on) ? first_position[15:11] :
+                             !issue                        ? phase :
+                             row_end                       ? first_phase :
+                                                             frac_sum[15:11];
+
+    always @(posedge gclk) begin
+        if (!rst_n || frame_abort) begin
+            frame_on       <= 1'b0;
+            stripe_on      <= 1'b0;
+            geometry_start <= 1'b0;
+            x0             <= 13'd0;
+            stripe_n       <= 10'd0;
+            first_phase    <= 5'd0;
+            first_sum      <= 19'd0;
+            out_x          <= 10'd0;
+            out_y          <= 13'd0;
+            phase          <= 5'd0;
+            frac_sum       <= 19'd0;
+        end else begin
+            geometry_start <= 1'b0;
+
+            if (frame_start) begin
+                frame_on       <= 1'b1;
+                x0             <= 13'd0;
+                geometry_start <= 1'b1;
+            end
+
+            if (frame_on && geometry_done) begin
+                stripe_on   <= 1'b1;
+                stripe_n    <= stripe_count;
+                first_phase <= first_position[15:11];
+                first_sum   <= {3'b0, first_position[15:0]} + {1'b0, hstep};
+                phase       <= first_position[15:11];
+                frac_sum    <= {3'b0, first_position[15:0]} + {1'b0, hstep};
+                out_x       <= 10'd0;
+                out_y       <= 13'd0;
+            end
+
+            if (issue) begin
+                if (row_end) begin
+                    out_x    <= 10'd0;
+                    out_y    <= out_y + 13'd1;
+                    phase    <= first_phase;
+                    frac_sum <= first_sum;
+                    if (frame_row) begin
+                        stripe_on <= 1'b0;
+                        if (next_x0 < {1'b0, out_width}) begin
+                            x0             <= next_x0[12:0];
+                            geometry_start <= 1'b1;
+                        end else begin
+                            frame_on <= 1'b0;
+                        end
+                    end
+                end else begin
+                    out_x    <= out_x + 10'd1;
+                    phase    <= frac_sum[15:11];
+                    frac_sum <= {3'b0, frac_sum[15:0]} + {1'b0, hstep};
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Window queue
+    // ------------------------------------------------------------------------
+
+    integer q;
+
+    always @(posedge gclk) begin
+        if (!rst_n || frame_abort) begin
+            for (q = 0; q < 8; q = q + 1)
+                window[q] <= 38'd0;
+            held    <= 4'd0;
+            advance <= 3'd0;
+        end else begin
+            for (q = 0; q < 8; q = q + 1) begin
+                if (pop && (remaining == q[3:0]))
+                    window[q] <= head;
+                else if (q + {29'd0, shift} < 8)
+                    window[q] <= window[q + {29'd0, shift}];
+            end
+            held <= remaining + {3'd0, pop};
+            if (issue) begin
+                if (!row_end)
+                    advance <= frac_sum[18:16];
+                else if (h_bypass)
+                    advance <= 3'd1;
+                else
+                    advance <= 3'd4;
+            end else begin
+                advance <= advance - shift;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Coefficient tables
+    // ------------------------------------------------------------------------
+
+    wire        table_h = tbl_stb && (tbl_sel == SEL_HCOEF);
+    wire        table_v = tbl_stb && (tbl_sel == SEL_VCOEF);
+    wire [45:0] hcoef_rdata;
+    wire [45:0] vcoef_rdata;
+    reg         table_h_read;
+    reg         table_v_read;
+    reg         table_write;
+    reg         vcoef_read;
+
+    // The frame reads HCOEF every cycle at the phase of the next output
+    sram_32x46 u_hcoef (
+        .clk   (gclk),
+        .ce    (frame_on || table_h),
+        .we    (table_h && tbl_write),
+        .addr  (frame_on ? phase_next : tbl_addr[4:0]),
+        .wdata (tbl_wdata),
+        .rdata (hcoef_rdata)
+    );
+
+    sram_32x46 u_vcoef (
+        .clk   (gclk),
+        .ce    (vcoef_rd || table_v),
+        .we    (table_v && tbl_write),
+        .addr  (vcoef_rd ? vcoef_phase : tbl_addr[4:0]),
+        .wdata (tbl_wdata),
+        .rdata (vcoef_rdata)
+    );
+
+    always @(posedge gclk) begin
+        if (!rst_n) begin
+            table_h_read <= 1'b0;
+            table_v_read <= 1'b0;
+            table_write  <= 1'b0;
+            vcoef_read   <= 1'b0;
+            vcoef_data   <= 46'd0;
+            tbl_done     <= 1'b0;
+            tbl_rdata    <= 46'd0;
+        end else begin
+            table_h_read <= table_h;
+            table_v_read <= table_v;
+            table_write  <= tbl_write;
+            vcoef_read   <= vcoef_rd;
+            tbl_done     <= table_h_read || table_v_read;
+            if (vcoef_read)
+                vcoef_data <= vcoef_rdata;
+            if (table_write)
+                tbl_rdata <= 46'd0;
+            else if (table_h_read)
+                tbl_rdata <= hcoef_rdata;
+            else if (table_v_read)
+                tbl_rdata <= vcoef_rdata;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Horizontal filter
+    // ------------------------------------------------------------------------
+
+    // Stage 1: window and coefficients
+    reg         tap_valid;
+    reg  [1:0]  tap_x;
+    reg  [1:0]  tap_y;
+    reg  [1:0]  tap_alpha;
+    reg  [143:0] tap_pixel;
+    reg  [35:0] coef;
+
+    // Stage 2: pair sums of products
+    reg         pair_valid;
+    reg  [1:0]  pair_x;
+    reg  [1:0]  pair_y;
+    reg  [1:0]  pair_alpha;
+    reg  [68:0] pair_low;
+    reg  [68:0] pair_high;
+
+    reg  [143:0]       window_next;
+    reg  [68:0]        pair_low_next;
+    reg  [68:0]        pair_high_next;
+    reg  [1:0]         alpha_next;
+    reg  [35:0]        color_next;
+    reg  signed [22:0] total;
+    integer k;
+    integer c;
+
+    // Bypass passes one column through tap 1 with unity weight
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1) begin
+            if (h_bypass)
+                window_next[36*k +: 36] = window[advance][35:0];
+            else
+                window_next[36*k +: 36] = window[{29'd0, advance} + k][35:0];
+        end
+        if (h_bypass)
+            alpha_next = window[advance][37:36];
+        else
+            alpha_next = window[{29'd0, advance} + 1][37:36];
+    end
+
+    // Two products per partial sum, reduced together before one carry-propagate add
+    always @(*) begin
+        for (c = 0; c < 3; c = c + 1) begin
+            pair_low_next[23*c +: 23]  = $signed({1'b0, tap_pixel[12*c +: 12]}) * $signed(coef[8:0])
+                                       + $signed({1'b0, tap_pixel[36+12*c +: 12]}) * $signed(coef[17:9])
+                                       + 23'sd64;
+            pair_high_next[23*c +: 23] = $signed({1'b0, tap_pixel[72+12*c +: 12]}) * $signed(coef[26:18])
+                                       + $signed({1'b0, tap_pixel[108+12*c +: 12]}) * $signed(coef[35:27]);
+        end
+    end
+
+    always @(*) begin
+        for (c = 0; c < 3; c = c + 1) begin
+            total = $signed(pair_low[23*c +: 23]) + $signed(pair_high[23*c +: 23]);
+            if (total < 23'sd0)
+                color_next[12*c +: 12] = 12'd0;
+            else if (total[22:19] != 4'd0)
+                color_next[12*c +: 12] = 12'd4095;
+            else
+                color_next[12*c +: 12] = total[18:7];
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (!rst_n || frame_abort) begin
+            tap_valid     <= 1'b0;
+            tap_x         <= 2'd0;
+            tap_y         <= 2'd0;
+            tap_alpha     <= 2'd0;
+            tap_pixel     <= 144'd0;
+            coef          <= 36'd0;
+            pair_valid    <= 1'b0;
+            pair_x        <= 2'd0;
+            pair_y        <= 2'd0;
+            pair_alpha    <= 2'd0;
+            pair_low      <= 69'd0;
+            pair_high     <= 69'd0;
+            pix_valid     <= 1'b0;
+            pix_x         <= 2'd0;
+            pix_y         <= 2'd0;
+            pix_data      <= 38'd0;
+        end else begin
+            tap_valid <= issue;
+            if (issue) begin
+                tap_x     <= out_x[1:0];
+                tap_y     <= out_y[1:0];
+                tap_pixel <= window_next;
+                tap_alpha <= alpha_next;
+                if (h_bypass)
+                    coef <= {9'd0, 9'd0, 9'd128, 9'd0};
+                else
+                    coef <= hcoef_rdata[35:0];
+            end
+
+            pair_valid <= tap_valid;
+            pair_x     <= tap_x;
+            pair_y     <= tap_y;
+            pair_alpha <= tap_alpha;
+            pair_low   <= pair_low_next;
+            pair_high  <= pair_high_next;
+
+            pix_valid <= pair_valid;
+            pix_x     <= pair_x;
+            pix_y     <= pair_y;
+            pix_data  <= {pair_alpha, color_next};
+        end
+    end
+
+endmodule

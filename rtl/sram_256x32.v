@@ -1,0 +1,24 @@
+// ============================================================================
+// sram_256x32.v
+// Single-port 256 x 32 macro wrapper
+// ============================================================================
+
+module sram_256x32 (
+    input         clk,
+    input         ce,
+    input         we,
+    input  [7:0]  addr,
+    input  [31:0] wdata,
+    output [31:0] rdata
+);
+
+    fakeram7_256x32 u_macro (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule
