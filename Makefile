@@ -32,7 +32,7 @@ cases:
 	python3 model/gen_cases.py
 
 check-rtl: model
-	python3 model/gen_cases.py --check
+	python3 model/gen_cases.py > /dev/null && git diff --exit-code --stat tests/cases
 
 bench:
 	tb/run.sh all

@@ -12,7 +12,7 @@ patience = 4
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/results/1_synth.v"
+synth = "build/flow/results/1_2_yosys.v"
 odb   = "build/flow/results/6_final.odb"
 gds   = "build/flow/results/6_final.gds"
 

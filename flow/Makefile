@@ -1,0 +1,112 @@
+# ============================================================================
+# Makefile
+# Flow stages of the composition engine
+# ============================================================================
+
+SHELL        := /bin/bash
+FLOW_HOME    ?= /opt/orfs/flow
+NUM_CORES    ?= 8
+PROJECT      := $(abspath ..)
+BUILD        ?= $(PROJECT)/build/flow
+STAMPS       := $(BUILD)/stamps
+
+# DFFHQx4 has no scan twin, and the platform's list would overwrite it from
+# the design configuration, so the whole list is given here.
+DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS         := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                DESIGN_CONFIG=$(CURDIR)/config.mk \
+                WORK_HOME=$(BUILD) \
+                RESULTS_DIR=$(BUILD)/results \
+                LOG_DIR=$(BUILD)/logs \
+                REPORTS_DIR=$(BUILD)/reports \
+                OBJECTS_DIR=$(BUILD)/objects \
+                OUTLINE_FILE=$(BUILD)/outline.mk \
+                NUM_CORES=$(NUM_CORES) \
+                DONT_USE_CELLS="$(DONT_USE)" $(ORFS_ARGS)
+
+export DPU_BUILD := $(BUILD)
+
+OPENROAD     := openroad -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: synth floorplan place cts route final clock_report timing_report clean
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+SYNTH_INPUTS     := $(sort $(wildcard $(PROJECT)/rtl/*.v)) config.mk flow.sdc \
+                    $(PROJECT)/constraints/high.sdc
+FLOORPLAN_INPUTS := outline.tcl floorplan.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl \
+                    scan_replace.tcl
+PLACE_INPUTS     :=
+CTS_INPUTS       := post_cts.tcl
+ROUTE_INPUTS     :=
+FINAL_INPUTS     :=
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the hash of its inputs and of the stage before it
+# differs from the one it last ran with; file times play no part.
+define stage_hash
+$$(cat $(1) $(if $(2),$(STAMPS)/$(2)) 2>/dev/null | sha256sum | cut -c1-16)
+endef
+
+define run_stage
+	@mkdir -p $(STAMPS) $(BUILD)/logs
+	@hash=$(call stage_hash,$(2),$(3)); \
+	if [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	    echo "$(1): up to date"; \
+	else \
+	    rm -f $(STAMPS)/$(1) && \
+	    $(4) && \
+	    echo "$$hash" > $(STAMPS)/$(1); \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# OpenSTA's netlist reader refuses 'signed', which Yosys writes on the ports
+# of kept modules; in a mapped netlist it has no meaning, so it is dropped.
+UNSIGN       := sed -i -E 's/^( *(input|output|inout|wire|reg)) signed /\1 /' $(BUILD)/results/1_2_yosys.v
+
+synth:
+	$(call run_stage,synth,$(SYNTH_INPUTS),,\
+	    $(ORFS) clean_synth do-yosys-canonicalize do-yosys && $(UNSIGN) && $(ORFS) do-1_synth)
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),synth,\
+	    $(OPENROAD) outline.tcl && $(ORFS) clean_floorplan do-floorplan)
+
+place: floorplan
+	$(call run_stage,place,$(PLACE_INPUTS),floorplan,$(ORFS) clean_place do-place)
+
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),place,$(ORFS) clean_cts do-cts)
+
+route: cts
+	$(call run_stage,route,$(ROUTE_INPUTS),cts,$(ORFS) clean_route do-route)
+
+final: route
+	$(call run_stage,final,$(FINAL_INPUTS),route,$(ORFS) clean_finish do-finish)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The first run builds the trial tree on the placed design, the second
+# measures it in low mode.
+clock_report: place
+	cd $(PROJECT) && for mode in high low; do \
+	    DPU_MODE=$$mode $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done 2>&1 | tee $(BUILD)/logs/clock_report.log
+
+timing_report: place
+	cd $(PROJECT) && $(OPENROAD) scripts/timing_report.tcl 2>&1 | tee $(BUILD)/logs/timing_report.log
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,56 @@
+# ============================================================================
+# pdn.tcl
+# Power grid from the rails to the M8 and M9 mesh
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# The mesh pitch is half the assumed 50 um bump pitch, so that every bump
+# lands on a strap of its own net.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 11.956 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 10.9   -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 10.9   -pitch 25.0 -offset 6.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Stock via arrays above M6 break the deck's cut spacing: V6 cuts need 45 nm
+# and V8 cuts a wider pitch than pdngen's default.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+
+# Each macro's M4 supply pins get their own M5 straps, tied up to the M6
+# straps of the core grid.
+define_pdn_grid -name macros -macro -voltage_domains CORE \
+    -cells {fakeram7_256x32 fakeregfile_64x64 fakeram_32x46} \
+    -orient {R0 MY R180 MX} -halo {2.0 2.0 2.0 2.0}
+
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
