@@ -78,6 +78,7 @@
     "top": "dpu_tb",
     "files": [
       "tb/cells/kit_cells.v",
+      "tb/axi_memory.sv",
       "tb/dpu_tb.sv"
     ],
     "inc": [],
@@ -87,7 +88,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=upscale",
+      "+test=downscale",
+      "+test=low",
+      "+test=clkswitch",
+      "+test=resets",
+      "+test=sweep",
+      "+test=apb",
+      "+test=axi",
+      "+test=hist",
+      "+test=stripes",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -112,7 +112,8 @@ Every two-clock FIFO and every request/acknowledge pair between two domains
 is reset while either domain is in reset. After an abort each domain also
 holds its FIFO sides in reset for 32 cycles, which empties them, so a later
 frame never sees an aborted frame's entries. While the pipe or fclk domain is in
-reset, START, table and histogram accesses end with PSLVERR and no effect.
+reset, START ends with PSLVERR and no effect. Table and histogram accesses
+need only the pipe domain, and end with PSLVERR while it is in reset.
 
 Each reset must be asserted for at least 40 ns (four pclk cycles), with its
 domain's clock running, except that pipe_rst_n clears the switch with no
@@ -186,8 +187,8 @@ floor((STRIPE_WIDTH - 1) * HSTEP / 65536) > 251.
 3.3 Vertical filter
 -------------------
 
-The vertical filter has VTAPS taps (3 to 5; 4 in this design) and VTAPS + 1
-line buffers. Tap i uses coefficient c_i of the VCOEF word, so c3 and c4
+The vertical filter has VTAPS taps (3 to 5; 3 in this design, section 8)
+and VTAPS + 1 line buffers. Tap i uses coefficient c_i of the VCOEF word, so c3 and c4
 are unused at VTAPS = 3 and c4 at VTAPS = 4. For output row y, Q = y * VSTEP,
 the phase is Q[15:11] and
 the taps read rows r_i = clamp(floor(Q / 65536) - (VTAPS - 1) / 2 + i, 0,
@@ -309,7 +310,7 @@ histogram.
 4 Memories
 ==========
 
-The 22 macros at VTAPS = 4 are the kit's fakeram views. Each has a single
+The 21 macros at VTAPS = 3 are the kit's fakeram views. Each has a single
 typical Liberty view, so every timing and power figure that depends on them is
 an estimate, and sign-off derates them by 10%.
 
@@ -319,15 +320,15 @@ Use               Macro              Size (um)    Count Clocks
 source FIFO       fakeregfile_64x64  8.36 x 28.0  4     write fclk, read pipe_clk
 destination FIFO  fakeregfile_64x64  8.36 x 28.0  2     write fclk, read pipe_clk
 output FIFO       fakeregfile_64x64  8.36 x 28.0  4     write pipe_clk, read fclk
-line buffers      fakeram7_256x32    8.36 x 42.0  5     pipe_clk
+line buffers      fakeram7_256x32    8.36 x 42.0  4     pipe_clk
 LUTs              fakeram7_256x32    8.36 x 42.0  3     pipe_clk
 histogram banks   fakeram7_256x32    8.36 x 42.0  2     pipe_clk
 coefficient       fakeram_32x46      6.08 x 11.2  2     pipe_clk
 ================= ================== ============ ===== ============================
 
 Each macro stands behind a wrapper (``regfile_64x64``, ``sram_256x32``,
-``sram_32x46``). A read returns data one cycle after the read enable; the data
-holds until the next read. A write to the same word in the same cycle as a
+``sram_32x46``). A read returns data in the cycle after the read enable, and
+the units capture it in that cycle. A write to the same word in the same cycle as a
 read of it is never made. The register file's write mask is tied high.
 
 5 Pipeline structure
@@ -427,3 +428,100 @@ u_blend to u_pack and u_hist   valid, pixel[31:0]                               
 ============================== ================ =========================================
 
 Pixel words inside the pipe are {A[1:0], R[11:0], G[11:0], B[11:0]}.
+
+8 Size
+======
+
+The first synthesis (flow settings of section 12) counted 102,717 cells at
+VTAPS = 4 and 100,430 at VTAPS = 3, against a planned 49,000. VTAPS = 3 is
+nearest the plan, so the design uses three vertical taps, four line buffers
+and 21 macros. The count is about twice the plan's because the plan's unit
+estimates did not carry the multipliers at the mapping that 1.0 GHz needs.
+
+=========== ============ ============ =============================================
+Unit        Cells        Plan         Main contents
+=========== ============ ============ =============================================
+u_color     28,657       11,500       18 multipliers of 12 x 14 bits, 3 LUT stages
+u_hscale    22,206       7,000        12 multipliers of 12 x 9 bits, windows, DDA
+u_vscale    14,433       7,000        12 multipliers of 10 x 9 bits (VTAPS = 4)
+u_rd        7,345        3,500        two fetch engines, stripe geometry
+u_regs      6,762        4,500        register file, START check multiplier
+u_wr        6,571        2,800        three 256-bit stages for one beat per cycle
+u_unpack    5,727        1,500        beat buffer, stripe geometry
+u_blend     5,418        4,000        blend multipliers, destination slots
+=========== ============ ============ =============================================
+
+These counts come from the first synthesis at VTAPS = 4 (hierarchical count
+with each unit's own geometry unit). Each of u_rd, u_unpack, u_vscale and
+u_hscale holds a stripe geometry unit of about 2,800 cells. They are kept
+separate because each unit works on a different stripe at a time.
+
+9 Floorplan
+===========
+
+The outline is derived by the flow from the synthesized area at 52% starting
+utilization, counted as standard cell and macro area over the core area less
+the PLL keep-out with its halo. The first synthesis gave 12,060 um2 of
+standard cells and 5,988 um2 of macros, and so a core of 191.70 x 191.16 um
+(aspect 1.003) in a die of 196.02 x 195.48 um. The outline is fixed at RTL
+freeze.
+
+============================ ==================================================
+Region                       Contents
+============================ ==================================================
+north band, west 95 um       u_rd, source FIFO (4 macros), destination FIFO (2)
+north band, east             u_wr, output FIFO (4 macros), u_pack, u_clk_fabric
+west column                  u_unpack, line buffers, u_vscale, u_regs, u_clk_apb
+centre                       u_hscale with both coefficient tables, CSC1
+south, west of the keep-out  CSC2, three LUT macros
+east column                  u_blend, u_hist with its two banks
+south-east corner            PLL keep-out 40 x 40 um, 2 um halo, u_clk_pipe
+============================ ==================================================
+
+Macros stand in pin-facing pairs around logic channels of at least 10 um, in
+orientations N, FN, S and FS only, because their pins are all on one edge.
+pll_a enters at the keep-out's west side and pll_b at its north side. AXI
+ports and fclk are on the north edge; APB, irq, pclk, the resets and DFT on
+the west edge. Signals use M1 to M7; M8 and M9 carry the grid.
+
+10 Clock tree
+=============
+
+The pipe_clk root is the scan mux after the switch at the PLL corner, the
+fclk root sits at the fclk pin and the pclk root at the west edge. Insertion
+is measured from the PLL pin through the switch and the scan mux, and from
+the fclk pin, over every register and macro clock pin, and must stay within
+350 ps with 80 ps of skew at SS and FF in high and low mode. A stock tree on
+the first floorplan measured 579 ps of pipe_clk insertion at SS, so the tree
+needs the planned spine. Macro clock pins are balanced with the flops around
+them and macro-input hold is repaired with delay cells, because the macros
+need 50 ps of hold at every corner.
+
+11 Timing budget
+================
+
+At SS (0.63 V, 100 C) the high-mode period is 1000 ps. Setup uncertainty is
+30 ps, flop clock-to-output and setup about 65 ps, the scan mux about 18 ps,
+and 5% on-chip variation about 15 ps on the clock and 5% of the data path, so
+about 830 ps remain for logic and the RTL aims at 800 ps. A stage launched
+from a macro pays the macro's 218 ps clock-to-output and its 10% derate and
+keeps about 650 ps. Low mode has 1667 ps with 50 ps uncertainty, fclk 1250 ps
+with 38 ps and pclk 10 ns with 300 ps. Hold uncertainty is 8 ps at SS and FF.
+
+The AXI ports have 500 ps of input and 550 ps of output delay against fclk, so
+every AXI output comes from a flop and every input reaches a flop through at
+most two gates. The APB, irq and DFT ports have 4.5 ns each way. Crossings are
+Gray-coded FIFO pointers, two-flop synchronizers of levels, and data held
+stable under a synchronized qualifier. Each is bounded by set_max_delay of the
+faster clock's period with -ignore_clock_latency and has no hold check. No
+path inside one clock is a false or multicycle path. SLVT is limited to 25%
+of the cells.
+
+12 Flow
+=======
+
+The flow is OpenROAD-flow-scripts with the project's hooks. Synthesis runs at
+the slow corner with hierarchy kept, an empty adder map, no ABC and the LVT,
+RVT and SLVT libraries. The floorplan, pins, macros and grid are scripted; scan
+flops replace plain ones by an odb script after the floorplan. Each stage
+writes its database and reruns only when the content of its inputs changes.

@@ -62,6 +62,7 @@ IRQ_AXI_ERROR = 0x04
 IRQ_TIMEOUT   = 0x08
 IRQ_REFUSED   = 0x10
 
+VTAPS      = 3
 UNITY_STEP = 0x10000
 HIST_MAX   = 0xFFFFFF
 MEM_WORDS  = 262144
@@ -363,7 +364,7 @@ def output_index(cfg):
     return byte >> 2
 
 
-def render(cfg, mem, tables, vtaps=4):
+def render(cfg, mem, tables, vtaps=VTAPS):
     """Output pixels (OUT_HEIGHT, OUT_WIDTH) of RGB10A2 words."""
     src = read_surface(mem, cfg.src_base, cfg.src_stride, cfg.src_width, cfg.src_height)
     rgb, alpha = split_pixel(src)
@@ -411,7 +412,7 @@ class Tables:
 
 
 class Device:
-    def __init__(self, mem=None, vtaps=4):
+    def __init__(self, mem=None, vtaps=VTAPS):
         assert 3 <= vtaps <= 5
         self.vtaps = vtaps
         self.mem = np.full(MEM_WORDS, MEM_FILL, dtype=np.uint32) if mem is None else mem
@@ -506,7 +507,7 @@ class Device:
         return False
 
 
-def run_case(apb_writes, mem, vtaps=4):
+def run_case(apb_writes, mem, vtaps=VTAPS):
     """APB writes, then START; returns the device after the frame."""
     device = Device(mem, vtaps)
     for addr, data in apb_writes:
@@ -519,7 +520,7 @@ def run_case(apb_writes, mem, vtaps=4):
 # Scalar cross-check
 # ----------------------------------------------------------------------------
 
-def scalar_frame(cfg, mem, tables, vtaps=4):
+def scalar_frame(cfg, mem, tables, vtaps=VTAPS):
     """Pixel by pixel through the stripes and line buffers; slow, for checks."""
     centre = (vtaps - 1) // 2
     hcoef = tables.table("hcoef", cfg.hstep != UNITY_STEP)
@@ -717,13 +718,13 @@ def selftest():
 
     # clamping at the edges: OUT 64 from SRC 40, 1-row source, 3x vertical upscale
     device = _frame_device(64, 12, 40, 1, vstep=0x5555, stripe=16)
-    _write_coefficients(device, VCOEF, [[-10, 90, 60, -12]] * 32)
+    _write_coefficients(device, VCOEF, [[-10, 90, 48]] * 32)
     row = rng.integers(0, 1 << 32, size=(1, 40), dtype=np.uint64).astype(np.uint32)
     _put_source(device, row)
     device.apb_write(START, 1)
     expected = np.tile(row[0, np.minimum(np.arange(64), 39)].astype(np.int64), (12, 1))
     check("edge clamp right and bottom", np.array_equal(_output(device), expected))
-    geometry = [(s.cs, s.ce) for s in stripes(device.last_frame["config"], 4)]
+    geometry = [(s.cs, s.ce) for s in stripes(device.last_frame["config"], VTAPS)]
     check("edge stripes", geometry == [(0, 15), (16, 31), (32, 39), (39, 39)])
     check("edge fetched pixels", device.last_frame["counts"]["fetched_pixels"] == 41)
 
@@ -740,25 +741,26 @@ def selftest():
     check("phase 0 identity", ((out[0, 4] >> 20) & 0x3FF) == 106)
     check("right clamp at x = 15", ((out[0, 15] >> 20) & 0x3FF) == 121)
 
-    # vertical arithmetic: [-20, 148, 0, 0] on rows 1023 above 0 goes below zero and clamps
+    # vertical arithmetic: [-20, 140, 8] on rows of 1023 above 0 goes below zero and clamps.
+    # c3 and c4 are set, and three taps must ignore them.
     device = _frame_device(8, 8, 8, 8, vstep=0x10001)
-    _write_coefficients(device, VCOEF, [[-20, 148, 0, 0]] * 32)
+    _write_coefficients(device, VCOEF, [[-20, 140, 8, 50, -30]] * 32)
     column = np.zeros((8, 8), dtype=np.uint32)
     column[0:3, :] = pack_pixel(0, 1023, 1023, 1023)
     column[3:, :] = pack_pixel(0, 0, 500, 0)
     _put_source(device, column)
     device.apb_write(START, 1)
     out = _output(device)
-    # y = 3: Q = 0x30003, phase 0, rows 2..5; R: (-20 * 1023 + 16) >> 5 < 0 -> 0
-    # G on y = 3: -20 * 1023 + 148 * 500 = 53540, (53540 + 16) >> 5 = 1673, out10 = 1675 >> 2 = 418
+    # y = 3: Q = 0x30003, phase 0, rows 2..4; R: (-20 * 1023 + 16) >> 5 < 0 -> 0
+    # G on y = 3: -20 * 1023 + (140 + 8) * 500 = 53540, (53540 + 16) >> 5 = 1673, out10 = 1675 >> 2 = 418
     check("vertical negative clamp", ((out[3, 0] >> 20) & 0x3FF) == 0)
     check("vertical value", ((out[3, 0] >> 10) & 0x3FF) == 418)
-    # y = 0: rows -1..2 clamp to 0,0,1,2: (-20 + 148) * 1023 -> 4092 -> 1023
+    # y = 0: rows -1..1 clamp to 0, 0, 1: 128 * 1023 -> 4092 -> 1023
     check("vertical top clamp", ((out[0, 0] >> 20) & 0x3FF) == 1023)
 
     # vectorized frame against the scalar stripe walk, all features, VTAPS 3 to 5
-    for vtaps, hstep, vstep, stripe in ((4, 0x13333, 0x9999, 16), (3, 0xAAAB, 0x1C000, 24),
-                                         (5, 0x10000, 0x6000, 32), (4, 0x8000, 0x10000, 8)):
+    for vtaps, hstep, vstep, stripe in ((3, 0x13333, 0x9999, 16), (4, 0xAAAB, 0x1C000, 24),
+                                         (5, 0x10000, 0x6000, 32), (3, 0x8000, 0x10000, 8)):
         device = _frame_device(48, 10, 37, 7, ctrl=0x1F, hstep=hstep, vstep=vstep, stripe=stripe, galpha=0xA5)
         device.vtaps = vtaps
         _write_coefficients(device, HCOEF, [[-4 - p % 3, 100 - p, 30 + p, 2 + p % 3] for p in range(32)])
@@ -781,20 +783,27 @@ def selftest():
         out = _output(device)
         same = all(out[y, x] == value for (x, y), value in expected.items())
         check(f"scalar match VTAPS {vtaps} HSTEP {hstep:#x}", same and len(expected) == out.size)
-        check(f"scalar histogram VTAPS {vtaps}", np.array_equal(device.hist_banks, np.array(bins)))
+        check(f"scalar histogram VTAPS {vtaps} HSTEP {hstep:#x}", np.array_equal(device.hist_banks, np.array(bins)))
 
     # geometry of the named passes
     cfg = _frame_device(496, 32, 248, 16, hstep=0x8000, vstep=0x8000, stripe=496)
-    geometry = stripes(FrameConfig.from_registers(cfg.regs), 4)
+    geometry = stripes(FrameConfig.from_registers(cfg.regs), VTAPS)
     check("upscale geometry", [(s.cfirst, s.clast, s.cs, s.ce, s.rl) for s in geometry] == [(-1, 249, 0, 247, 15)])
     cfg = _frame_device(240, 26, 300, 20, hstep=0x14000, vstep=0xC000, stripe=96)
-    geometry = stripes(FrameConfig.from_registers(cfg.regs), 4)
+    geometry = stripes(FrameConfig.from_registers(cfg.regs), VTAPS)
     check("stripes geometry", [(s.n, s.cfirst, s.clast, s.cs, s.ce, s.rl) for s in geometry] ==
           [(96, -1, 120, 0, 120, 19), (96, 119, 240, 119, 240, 19), (48, 239, 300, 239, 299, 19)])
     check("RL with VTAPS 5", last_source_row(FrameConfig.from_registers(cfg.regs), 5) == 19)
     cfg = _frame_device(240, 8, 300, 40, vstep=0xC000)
     check("RL with VTAPS 3 and 5", [last_source_row(FrameConfig.from_registers(cfg.regs), t) for t in (3, 4, 5)]
           == [6, 7, 7])
+    # RL = 14 * 2 + LAST, well inside 64 source rows
+    cfg = _frame_device(48, 15, 128, 64, hstep=0x20000, vstep=0x20000, stripe=24)
+    geometry = stripes(FrameConfig.from_registers(cfg.regs), VTAPS)
+    check("crop geometry", [(s.n, s.cfirst, s.clast, s.cs, s.ce, s.rl) for s in geometry] ==
+          [(24, -1, 48, 0, 48, 29), (24, 47, 96, 47, 96, 29)])
+    check("unclamped RL with VTAPS 3 to 5",
+          [last_source_row(FrameConfig.from_registers(cfg.regs), t) for t in (3, 4, 5)] == [29, 30, 30])
     # x = 37 at HSTEP 0xAAAB: P = 0x18AAB7, P[15:0] = 1010_1010_1011_0111, so phase 0b10101
     check("phase bits P[15:11]", ((37 * 0xAAAB) >> 11) & 31 == 21)
 

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module axi_read #(
-    parameter VTAPS = 4
+    parameter VTAPS = 3
 ) (
     input          clk,
     input          rst_n,

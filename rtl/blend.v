@@ -141,10 +141,17 @@ module blend (
     // frame's last pixels for good, because no destination entry follows
     // them. The count includes this cycle's issue, so the margin of one is
     // exact while u_hscale issues in the cycle that it sees dst_room.
+    // Both outcomes of the issue are formed first, since pix_issue comes
+    // late in the cycle.
     reg  [9:0]  deficit;
-    wire [9:0]  deficit_next = deficit + {9'd0, pix_issue} - {7'd0, dst_pop, 2'b00};
-    wire [10:0] demand = {deficit[9], deficit} + {10'd0, pix_issue} + 11'd1;
-    wire [10:0] supply = {2'b00, dst_level, 2'b00};
+    wire [9:0]  deficit_idle  = deficit - {7'd0, dst_pop, 2'b00};
+    wire [9:0]  deficit_issue = deficit + 10'd1 - {7'd0, dst_pop, 2'b00};
+    wire [9:0]  deficit_next  = pix_issue ? deficit_issue : deficit_idle;
+    wire [10:0] demand_idle   = {deficit[9], deficit} + 11'd1;
+    wire [10:0] demand_issue  = {deficit[9], deficit} + 11'd2;
+    wire [10:0] supply        = {2'b00, dst_level, 2'b00};
+    wire        room_idle     = ($signed(demand_idle) <= $signed(supply));
+    wire        room_issue    = ($signed(demand_issue) <= $signed(supply));
 
     always @(posedge gclk)
         if (!rst_n) begin
@@ -155,7 +162,7 @@ module blend (
             dst_room <= !(frame_start && cfg_ctrl[0]);
         end else begin
             deficit  <= deficit_next;
-            dst_room <= !blend_enable || ($signed(demand) <= $signed(supply));
+            dst_room <= !blend_enable || (pix_issue ? room_issue : room_idle);
         end
 
     // ------------------------------------------------------------------------

@@ -32,7 +32,7 @@ module color (
     output [1:0]   cl_y
 );
 
-    localparam LATENCY = 10;
+    localparam LATENCY = 12;
 
     wire gclk;
 
@@ -142,7 +142,7 @@ module color (
     // Component tables
     // ------------------------------------------------------------------------
 
-    wire        pixel_read = valid_pipe[5] && lut_enable;
+    wire        pixel_read = valid_pipe[7] && lut_enable;
     wire [95:0] table_rdata;
     wire [95:0] table_word;
     wire [35:0] lut_out;

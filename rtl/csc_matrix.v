@@ -16,32 +16,57 @@ module csc_matrix (
     genvar i;
 
     // ------------------------------------------------------------------------
-    // Stage A: nine products
+    // Stage A: partial products of the low and high input halves
+    // ------------------------------------------------------------------------
+
+    reg [179:0] part_low;
+    reg [179:0] part_high;
+
+    generate
+        for (k = 0; k < 9; k = k + 1) begin : part
+            wire signed [13:0] weight     = coef[14*k +: 14];
+            wire        [11:0] level      = in_data[12*(2-(k%3)) +: 12];
+            wire signed [20:0] full_low   = weight * $signed({1'b0, level[5:0]});
+            wire signed [20:0] full_high  = weight * $signed({1'b0, level[11:6]});
+
+            always @(posedge clk)
+                if (!rst_n) begin
+                    part_low[20*k +: 20]  <= 20'd0;
+                    part_high[20*k +: 20] <= 20'd0;
+                end else begin
+                    part_low[20*k +: 20]  <= full_low[19:0];
+                    part_high[20*k +: 20] <= full_high[19:0];
+                end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Stage B: nine products
     // ------------------------------------------------------------------------
 
     reg [233:0] product;
 
     generate
         for (k = 0; k < 9; k = k + 1) begin : term
-            wire signed [13:0] weight = coef[14*k +: 14];
-            wire signed [12:0] level  = {1'b0, in_data[12*(2-(k%3)) +: 12]};
-            wire signed [26:0] full   = weight * level;
+            wire [19:0] low  = part_low[20*k +: 20];
+            wire [19:0] high = part_high[20*k +: 20];
+            wire [19:0] upper = high + {{6{low[19]}}, low[19:6]};
 
             always @(posedge clk)
                 if (!rst_n)
                     product[26*k +: 26] <= 26'd0;
                 else
-                    product[26*k +: 26] <= full[25:0];
+                    product[26*k +: 26] <= {upper, low[5:0]};
         end
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Stages B and C: row sums, round, offset, clamp
+    // Stages C and D: row sums, round, offset, clamp
     // ------------------------------------------------------------------------
 
     // Each row sum is split at bit 10 so that no adder is wider than 18 bits:
-    // the high parts and the offset are summed in stage B, and the carry of
-    // the rounded low parts is added in stage C.
+    // the high parts and the offset are summed in stage C, and the carry of
+    // the rounded low parts is added in stage D.
     generate
         for (i = 0; i < 3; i = i + 1) begin : row
             wire [25:0] p0 = product[26*(3*i)   +: 26];

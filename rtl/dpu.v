@@ -4,7 +4,7 @@
 // ============================================================================
 
 module dpu #(
-    parameter VTAPS = 4
+    parameter VTAPS = 3
 ) (
     input          pll_a,
     input          pll_b,

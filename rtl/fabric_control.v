@@ -17,7 +17,7 @@ module fabric_control (
     // AXI masters
     output reg frame_start,
     output reg frame_abort,
-    output reg fclk_active,
+    output     fclk_active,
     output reg fifo_flush,
     input      rd_idle,
     input      rd_err,
@@ -140,16 +140,22 @@ module fabric_control (
 
     wire engaged = frame_rise | !idle;
 
+    // The reset opens the gate at once, so the units' synchronous resets see
+    // the first clock edge after the reset is asserted
+    reg active_hold;
+
+    assign fclk_active = !rst_n | active_hold;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             tail        <= TAIL;
-            fclk_active <= 1'b1;
+            active_hold <= 1'b1;
         end else begin
             if (engaged)
                 tail <= TAIL;
             else if (tail != 5'd0)
                 tail <= tail - 5'd1;
-            fclk_active <= engaged | (tail != 5'd0);
+            active_hold <= engaged | (tail != 5'd0);
         end
     end
 

@@ -167,12 +167,13 @@ module hscale (
     reg  [37:0] window [0:7];
     reg  [3:0]  held;
     reg  [2:0]  advance;
+    reg  [2:0]  shift;
+    reg         window_ready;
 
     wire [3:0]  need      = h_bypass ? 4'd1 : 4'd4;
     wire        row_end   = (out_x == stripe_n - 10'd1);
     wire        frame_row = (out_y == out_height - 13'd1);
-    wire        issue     = stripe_on && (held >= {1'b0, advance} + need) && out_room && dst_room;
-    wire [2:0]  shift     = (held < {1'b0, advance}) ? held[2:0] : advance;
+    wire        issue     = stripe_on && window_ready && out_room && dst_room;
     wire [3:0]  remaining = held - {1'b0, shift};
     wire [13:0] next_x0   = {1'b0, x0} + {4'b0, stripe_width};
 
@@ -245,14 +246,27 @@ module hscale (
     // Window queue
     // ------------------------------------------------------------------------
 
+    // The shift and the window check of the next cycle are registered, with
+    // both outcomes of the issue formed first, so that the issue decision
+    // comes from flops.
+    wire [3:0] held_next     = remaining + {3'd0, pop};
+    wire [2:0] advance_idle  = advance - shift;
+    wire [2:0] advance_issue = !row_end ? frac_sum[18:16] : h_bypass ? 3'd1 : 3'd4;
+    wire [2:0] shift_idle    = (held_next < {1'b0, advance_idle}) ? held_next[2:0] : advance_idle;
+    wire [2:0] shift_issue   = (held_next < {1'b0, advance_issue}) ? held_next[2:0] : advance_issue;
+    wire       ready_idle    = (held_next >= {1'b0, advance_idle} + need);
+    wire       ready_issue   = (held_next >= {1'b0, advance_issue} + need);
+
     integer q;
 
     always @(posedge gclk) begin
         if (!rst_n || frame_abort) begin
             for (q = 0; q < 8; q = q + 1)
                 window[q] <= 38'd0;
-            held    <= 4'd0;
-            advance <= 3'd0;
+            held         <= 4'd0;
+            advance      <= 3'd0;
+            shift        <= 3'd0;
+            window_ready <= 1'b0;
         end else begin
             for (q = 0; q < 8; q = q + 1) begin
                 if (pop && (remaining == q[3:0]))
@@ -260,17 +274,10 @@ module hscale (
                 else if (q + {29'd0, shift} < 8)
                     window[q] <= window[q + {29'd0, shift}];
             end
-            held <= remaining + {3'd0, pop};
-            if (issue) begin
-                if (!row_end)
-                    advance <= frac_sum[18:16];
-                else if (h_bypass)
-                    advance <= 3'd1;
-                else
-                    advance <= 3'd4;
-            end else begin
-                advance <= advance - shift;
-            end
+            held         <= held_next;
+            advance      <= issue ? advance_issue : advance_idle;
+            shift        <= issue ? shift_issue : shift_idle;
+            window_ready <= issue ? ready_issue : ready_idle;
         end
     end
 
@@ -344,7 +351,14 @@ module hscale (
     reg  [143:0] tap_pixel;
     reg  [35:0] coef;
 
-    // Stage 2: pair sums of products
+    // Stage 2: products
+    reg         product_valid;
+    reg  [1:0]  product_x;
+    reg  [1:0]  product_y;
+    reg  [1:0]  product_alpha;
+    reg  [251:0] product;
+
+    // Stage 3: pair sums of products
     reg         pair_valid;
     reg  [1:0]  pair_x;
     reg  [1:0]  pair_y;
@@ -353,6 +367,7 @@ module hscale (
     reg  [68:0] pair_high;
 
     reg  [143:0]       window_next;
+    reg  [251:0]       product_next;
     reg  [68:0]        pair_low_next;
     reg  [68:0]        pair_high_next;
     reg  [1:0]         alpha_next;
@@ -375,14 +390,21 @@ module hscale (
             alpha_next = window[{29'd0, advance} + 1][37:36];
     end
 
-    // Two products per partial sum, reduced together before one carry-propagate add
+    // Product of tap k, component c at 21 * (3 * k + c)
+    always @(*) begin
+        for (k = 0; k < 4; k = k + 1)
+            for (c = 0; c < 3; c = c + 1)
+                product_next[21*(3*k+c) +: 21] = $signed({1'b0, tap_pixel[36*k+12*c +: 12]})
+                                               * $signed(coef[9*k +: 9]);
+    end
+
     always @(*) begin
         for (c = 0; c < 3; c = c + 1) begin
-            pair_low_next[23*c +: 23]  = $signed({1'b0, tap_pixel[12*c +: 12]}) * $signed(coef[8:0])
-                                       + $signed({1'b0, tap_pixel[36+12*c +: 12]}) * $signed(coef[17:9])
-                                       + 23'sd64;
-            pair_high_next[23*c +: 23] = $signed({1'b0, tap_pixel[72+12*c +: 12]}) * $signed(coef[26:18])
-                                       + $signed({1'b0, tap_pixel[108+12*c +: 12]}) * $signed(coef[35:27]);
+            pair_low_next[23*c +: 23]  = {{2{product[21*c+20]}}, product[21*c +: 21]}
+                                       + {{2{product[21*(3+c)+20]}}, product[21*(3+c) +: 21]}
+                                       + 23'd64;
+            pair_high_next[23*c +: 23] = {{2{product[21*(6+c)+20]}}, product[21*(6+c) +: 21]}
+                                       + {{2{product[21*(9+c)+20]}}, product[21*(9+c) +: 21]};
         end
     end
 
@@ -406,6 +428,11 @@ module hscale (
             tap_alpha     <= 2'd0;
             tap_pixel     <= 144'd0;
             coef          <= 36'd0;
+            product_valid <= 1'b0;
+            product_x     <= 2'd0;
+            product_y     <= 2'd0;
+            product_alpha <= 2'd0;
+            product       <= 252'd0;
             pair_valid    <= 1'b0;
             pair_x        <= 2'd0;
             pair_y        <= 2'd0;
@@ -429,10 +456,16 @@ module hscale (
                     coef <= hcoef_rdata[35:0];
             end
 
-            pair_valid <= tap_valid;
-            pair_x     <= tap_x;
-            pair_y     <= tap_y;
-            pair_alpha <= tap_alpha;
+            product_valid <= tap_valid;
+            product_x     <= tap_x;
+            product_y     <= tap_y;
+            product_alpha <= tap_alpha;
+            product       <= product_next;
+
+            pair_valid <= product_valid;
+            pair_x     <= product_x;
+            pair_y     <= product_y;
+            pair_alpha <= product_alpha;
             pair_low   <= pair_low_next;
             pair_high  <= pair_high_next;
 

@@ -195,16 +195,22 @@ module pipe_control (
 
     wire engaged = frame_rise | tbl_rise | !idle;
 
+    // The reset opens the gate at once, so the units' synchronous resets see
+    // the first clock edge after the reset is asserted
+    reg active_hold;
+
+    assign pipe_active = !rst_n | active_hold;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             tail        <= TAIL;
-            pipe_active <= 1'b1;
+            active_hold <= 1'b1;
         end else begin
             if (engaged)
                 tail <= TAIL;
             else if (tail != 5'd0)
                 tail <= tail - 5'd1;
-            pipe_active <= engaged | (tail != 5'd0);
+            active_hold <= engaged | (tail != 5'd0);
         end
     end
 

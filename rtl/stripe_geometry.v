@@ -4,7 +4,7 @@
 // ============================================================================
 
 module stripe_geometry #(
-    parameter VTAPS = 4
+    parameter VTAPS = 3
 ) (
     input                    clk,
     input                    rst_n,

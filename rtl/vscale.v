@@ -4,7 +4,7 @@
 // ============================================================================
 
 module vscale #(
-    parameter VTAPS = 4
+    parameter VTAPS = 3
 ) (
     input             clk,
     input             rst_n,
@@ -35,7 +35,6 @@ module vscale #(
 
     localparam BUFFERS = VTAPS + 1;
     localparam OFF     = (VTAPS - 1) / 2;
-    localparam HALF    = VTAPS / 2;
 
     localparam [13:0] BUFFERS_14 = BUFFERS;
     localparam [2:0]  LAST_BUF   = BUFFERS - 1;
@@ -298,8 +297,13 @@ module vscale #(
     wire        row_done  = lb_wr_en && lb_wr_last;
     wire        rebase;
 
-    wire [13:0] rows_done_next  = rows_done + {13'd0, row_done} - (rebase ? stripe_rows : 14'd0);
-    wire [13:0] rows_begun_next = rows_begun + {13'd0, row_begin} - (rebase ? stripe_rows : 14'd0);
+    // Both outcomes of the rebase are formed first, since it comes late
+    wire [13:0] done_plain      = rows_done + {13'd0, row_done};
+    wire [13:0] done_rebase     = done_plain - stripe_rows;
+    wire [13:0] begun_plain     = rows_begun + {13'd0, row_begin};
+    wire [13:0] begun_rebase    = begun_plain - stripe_rows;
+    wire [13:0] rows_done_next  = rebase ? done_rebase : done_plain;
+    wire [13:0] rows_begun_next = rebase ? begun_rebase : begun_plain;
 
     always @(posedge gclk) begin
         if (!rst_n || frame_abort || frame_start) begin
@@ -330,9 +334,9 @@ module vscale #(
     reg  [12:0]         read_first_row;
     reg                 read_last;
     reg  [4:0]          credits;
+    reg                 has_credit;
     reg                 ready;
 
-    wire       has_credit = (credits != 5'd0);
     wire       step       = reading && has_credit;
 
     assign start_row = !reading && ready && has_credit;
@@ -352,8 +356,15 @@ module vscale #(
     wire        reading_next    = start_row ? (stripe_slots != 9'd1) : (reading && !last_slot);
     wire [8:0]  reads_left_next = start_row ? stripe_reads - 9'd1
                                             : reads_left - {8'd0, read_now};
+    wire        reads_over_next = start_row ? (stripe_reads == 9'd1)
+                                : read_now  ? (reads_left == 9'd1)
+                                            : (reads_left == 9'd0);
+    wire        reads_one_next  = start_row ? (stripe_reads == 9'd2)
+                                : read_now  ? (reads_left == 9'd2)
+                                            : (reads_left == 9'd1);
     wire        lead_left_next  = start_row ? stripe_lead : (lead_left && !step);
     wire [4:0]  credits_next    = credits - {4'd0, issue} + {4'd0, col_credit};
+    wire        credit_next     = col_credit || (issue ? (credits != 5'd1) : has_credit);
     wire [12:0] first_row_next  = start_row ? pend_first_row : read_first_row;
     wire        read_last_next  = start_row ? pend_last : read_last;
 
@@ -368,14 +379,17 @@ module vscale #(
             read_first_row <= 13'd0;
             read_last      <= 1'b0;
             credits        <= 5'd16;
+            has_credit     <= 1'b1;
             ready          <= 1'b0;
         end else begin
             reading    <= reading_next;
             reads_left <= reads_left_next;
             lead_left  <= lead_left_next;
             credits    <= credits_next;
+            has_credit <= credit_next;
             ready      <= (prep_state == PREP_WAIT) && !start_row
-                          && ({1'b0, pend_last_row} < rows_done_next);
+                          && (rebase ? ({1'b0, pend_last_row} < done_rebase)
+                                     : ({1'b0, pend_last_row} < done_plain));
             if (start_row) begin
                 slots_left     <= stripe_slots - 9'd1;
                 read_next      <= 8'd1;
@@ -398,19 +412,29 @@ module vscale #(
     reg  [13:0] keep_row;
 
     wire        pend_ready   = (prep_state == PREP_WAIT) && !start_row;
-    wire        reads_remain = reading_next && (reads_left_next != 9'd0);
+    wire        reads_remain = reading_next && !reads_over_next;
     wire [13:0] keep_row_next = rebase       ? 14'd0 :
                                 reads_remain ? {1'b0, first_row_next} :
                                 pend_ready   ? {1'b0, pend_first_row} :
                                                keep_row;
 
     // The next slot is certain to be the row's last read, so a write may follow it
-    wire        last_read_due = reading_next && !lead_left_next && (reads_left_next == 9'd1)
-                                && (credits_next != 5'd0);
-    wire [13:0] following_row = read_last_next ? stripe_rows :
-                                pend_ready     ? {1'b0, pend_first_row} :
-                                                 {1'b0, first_row_next};
-    wire [13:0] release_row   = last_read_due ? following_row : keep_row_next;
+    wire        last_read_due = reading_next && !lead_left_next && reads_one_next && credit_next;
+
+    // Room against each candidate release row, chosen late by the read state.
+    // At a rebase the release row is zero, and no last read is due with it.
+    wire        free_rebase    = (begun_rebase < BUFFERS_14);
+    wire        free_stripe    = (begun_plain < stripe_rows + BUFFERS_14);
+    wire        free_pend      = (begun_plain < {1'b0, pend_first_row} + BUFFERS_14);
+    wire        free_read      = (begun_plain < {1'b0, read_first_row} + BUFFERS_14);
+    wire        free_keep_row  = (begun_plain < keep_row + BUFFERS_14);
+    wire        free_first     = start_row      ? free_pend : free_read;
+    wire        free_following = read_last_next ? free_stripe :
+                                 pend_ready     ? free_pend :
+                                                  free_first;
+    wire        free_keep      = reads_remain   ? free_first :
+                                 pend_ready     ? free_pend :
+                                                  free_keep_row;
 
     always @(posedge gclk) begin
         if (!rst_n || frame_abort || frame_start) begin
@@ -418,7 +442,9 @@ module vscale #(
             lb_row_free <= 1'b1;
         end else begin
             keep_row    <= keep_row_next;
-            lb_row_free <= (rows_begun_next < release_row + BUFFERS_14);
+            lb_row_free <= rebase        ? free_rebase :
+                           last_read_due ? free_following :
+                                           free_keep;
         end
     end
 
@@ -473,19 +499,15 @@ module vscale #(
     reg  [32*VTAPS-1:0] tap_pixel;
     reg  [9*VTAPS-1:0]  coef;
 
-    // Stage 3: half sums of products
-    reg                 half_valid;
-    reg                 half_last;
-    reg  [1:0]          half_alpha;
-    reg  [68:0]         half_low;
-    reg  [68:0]         half_high;
+    // Stage 3: products
+    reg                 product_valid;
+    reg                 product_last;
+    reg  [1:0]          product_alpha;
+    reg  [57*VTAPS-1:0] product;
 
     reg  [32*VTAPS-1:0] tap_select;
-    reg  [68:0]         half_low_next;
-    reg  [68:0]         half_high_next;
+    reg  [57*VTAPS-1:0] product_next;
     reg  [35:0]         color_next;
-    reg  signed [22:0]  sum_low;
-    reg  signed [22:0]  sum_high;
     reg  signed [22:0]  total;
     integer k;
     integer c;
@@ -499,27 +521,20 @@ module vscale #(
         end
     end
 
-    // Products of each half are reduced together before one carry-propagate add
+    // Product of tap k, component c at 19 * (3 * k + c)
     always @(*) begin
-        for (c = 0; c < 3; c = c + 1) begin
-            sum_low  = 23'sd16;
-            sum_high = 23'sd0;
-            for (k = 0; k < VTAPS; k = k + 1) begin
-                if (k < HALF)
-                    sum_low = sum_low + $signed({1'b0, tap_pixel[32*k+10*c +: 10]})
-                                      * $signed(coef[9*k +: 9]);
-                else
-                    sum_high = sum_high + $signed({1'b0, tap_pixel[32*k+10*c +: 10]})
-                                        * $signed(coef[9*k +: 9]);
-            end
-            half_low_next[23*c +: 23]  = sum_low;
-            half_high_next[23*c +: 23] = sum_high;
-        end
+        for (k = 0; k < VTAPS; k = k + 1)
+            for (c = 0; c < 3; c = c + 1)
+                product_next[19*(3*k+c) +: 19] = $signed({1'b0, tap_pixel[32*k+10*c +: 10]})
+                                               * $signed(coef[9*k +: 9]);
     end
 
+    // The products are reduced together before one carry-propagate add
     always @(*) begin
         for (c = 0; c < 3; c = c + 1) begin
-            total = $signed(half_low[23*c +: 23]) + $signed(half_high[23*c +: 23]);
+            total = 23'sd16;
+            for (k = 0; k < VTAPS; k = k + 1)
+                total = total + $signed({{4{product[19*(3*k+c)+18]}}, product[19*(3*k+c) +: 19]});
             if (total < 23'sd0)
                 color_next[12*c +: 12] = 12'd0;
             else if (total[22:17] != 6'd0)
@@ -540,11 +555,10 @@ module vscale #(
             tap_last      <= 1'b0;
             tap_pixel     <= {32*VTAPS{1'b0}};
             coef          <= {9*VTAPS{1'b0}};
-            half_valid    <= 1'b0;
-            half_last     <= 1'b0;
-            half_alpha    <= 2'd0;
-            half_low      <= 69'd0;
-            half_high     <= 69'd0;
+            product_valid <= 1'b0;
+            product_last  <= 1'b0;
+            product_alpha <= 2'd0;
+            product       <= {57*VTAPS{1'b0}};
             col_valid     <= 1'b0;
             col_last      <= 1'b0;
             col_data      <= 38'd0;
@@ -571,15 +585,14 @@ module vscale #(
                 end
             end
 
-            half_valid <= tap_valid;
-            half_last  <= tap_last;
-            half_alpha <= tap_pixel[32*OFF+30 +: 2];
-            half_low   <= half_low_next;
-            half_high  <= half_high_next;
+            product_valid <= tap_valid;
+            product_last  <= tap_last;
+            product_alpha <= tap_pixel[32*OFF+30 +: 2];
+            product       <= product_next;
 
-            col_valid <= half_valid;
-            col_last  <= half_last;
-            col_data  <= {half_alpha, color_next};
+            col_valid <= product_valid;
+            col_last  <= product_last;
+            col_data  <= {product_alpha, color_next};
         end
     end
 
