@@ -8,15 +8,15 @@ NUM_CORES    ?= 8
 SIGNOFF      := signoff run signoff/dpu.toml
 FLOW         := $(MAKE) -C flow NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci cases model bench switch check-rtl synth floorplan place cts route final \
+.PHONY: ci cases model bench switch xcheck check-rtl synth floorplan place cts route final \
         early check-floorplan signoff views clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: check-rtl
-	$(SIGNOFF) --only lock,design,bench --out build/signoff-ci/bench
+ci: check-rtl switch xcheck
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci/bench
 	$(FLOW) place
 	$(SIGNOFF) --early build/flow/results/3_place.odb
 	$(MAKE) check-floorplan
@@ -39,6 +39,11 @@ bench:
 
 switch:
 	tests/switch/run.sh
+	tests/switch/run.sh --bad
+
+xcheck:
+	tests/xcheck/run.sh
+	tests/xcheck/run.sh --bad
 
 # ----------------------------------------------------------------------------
 # Flow stages

@@ -57,6 +57,7 @@ module axi_memory (
 
     int          latency_ps;
     int          ar_ready_pct;
+    int          ar_ready_every;
     int          r_valid_pct;
     int          aw_ready_pct;
     int          w_ready_pct;
@@ -96,6 +97,8 @@ module axi_memory (
     int          src_ar_end    [0:PLAN_BEATS-1];
     bit          src_ar_row    [0:PLAN_BEATS-1];
     int          src_row_first [0:PLAN_BEATS-1];
+    bit          ar_id_log     [0:63];
+    int          ar_edges;
 
     // ------------------------------------------------------------------------
     // Queues
@@ -266,6 +269,8 @@ module axi_memory (
     initial begin
         latency_ps        = 0;
         ar_ready_pct      = 100;
+        ar_ready_every    = 0;
+        ar_edges          = 0;
         r_valid_pct       = 100;
         aw_ready_pct      = 100;
         w_ready_pct       = 100;
@@ -464,6 +469,8 @@ module axi_memory (
         int tail;
         logic [31:0] address;
 
+        if (ar_count < 64)
+            ar_id_log[ar_count] = s_arid[0];
         ar_count = ar_count + 1;
         id = s_arid;
         bytes = 1 << s_arsize;
@@ -549,7 +556,12 @@ module axi_memory (
         int head;
         logic [31:0] address;
 
-        arready = chance(ar_ready_pct);
+        // A fixed ARREADY pattern, one edge in ar_ready_every, when it is set
+        ar_edges = ar_edges + 1;
+        if (ar_ready_every > 0)
+            arready = (ar_edges % ar_ready_every) == 0;
+        else
+            arready = chance(ar_ready_pct);
         if (rvalid)
             return;
 

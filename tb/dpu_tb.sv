@@ -185,9 +185,15 @@ module dpu_tb;
         .scan_out    (scan_out)
     );
 
+    // The bench's APB master and AXI slave follow the clock roots: scan_mode
+    // puts both interfaces on scan_clk and holds the fclk reset released
+    wire apb_clock    = scan_mode ? scan_clk : pclk;
+    wire fabric_clock = scan_mode ? scan_clk : fclk;
+    wire fabric_rst_n = fclk_rst_n | scan_mode;
+
     axi_memory u_memory (
-        .fclk    (fclk),
-        .rst_n   (fclk_rst_n),
+        .fclk    (fabric_clock),
+        .rst_n   (fabric_rst_n),
         .araddr  (axi_araddr),
         .arlen   (axi_arlen),
         .arsize  (axi_arsize),
@@ -230,6 +236,9 @@ module dpu_tb;
     int unsigned seed;
     real         period_a;
     bit          pll_a_running;
+    bit          fclk_running;
+    bit          pclk_running;
+    bit          scan_running;
     int          errors;
     string       first_error;
     int          pclk_resets;
@@ -292,10 +301,14 @@ module dpu_tb;
         fclk = 1'b0;
         #(0.041 + (seed_phase(3) % 1250) * 0.001);
         forever begin
-            fclk = 1'b1;
-            #(FCLK_PERIOD / 2.0);
-            fclk = 1'b0;
-            #(FCLK_PERIOD / 2.0);
+            if (fclk_running) begin
+                fclk = 1'b1;
+                #(FCLK_PERIOD / 2.0);
+                fclk = 1'b0;
+                #(FCLK_PERIOD / 2.0);
+            end else begin
+                #(FCLK_PERIOD);
+            end
         end
     end
 
@@ -303,10 +316,14 @@ module dpu_tb;
         pclk = 1'b0;
         #(0.057 + (seed_phase(4) % 10000) * 0.001);
         forever begin
-            pclk = 1'b1;
-            #(PCLK_PERIOD / 2.0);
-            pclk = 1'b0;
-            #(PCLK_PERIOD / 2.0);
+            if (pclk_running) begin
+                pclk = 1'b1;
+                #(PCLK_PERIOD / 2.0);
+                pclk = 1'b0;
+                #(PCLK_PERIOD / 2.0);
+            end else begin
+                #(PCLK_PERIOD);
+            end
         end
     end
 
@@ -314,10 +331,14 @@ module dpu_tb;
         scan_clk = 1'b0;
         #(0.071 + (seed_phase(5) % 10000) * 0.001);
         forever begin
-            scan_clk = 1'b1;
-            #(SCAN_PERIOD / 2.0);
-            scan_clk = 1'b0;
-            #(SCAN_PERIOD / 2.0);
+            if (scan_running) begin
+                scan_clk = 1'b1;
+                #(SCAN_PERIOD / 2.0);
+                scan_clk = 1'b0;
+                #(SCAN_PERIOD / 2.0);
+            end else begin
+                #(SCAN_PERIOD);
+            end
         end
     end
 
@@ -395,12 +416,12 @@ module dpu_tb;
     endtask
 
     task automatic wait_pclk(int cycles);
-        repeat (cycles) @(posedge pclk);
+        repeat (cycles) @(posedge apb_clock);
         #(SAMPLE);
     endtask
 
     task automatic wait_fclk(int cycles);
-        repeat (cycles) @(posedge fclk);
+        repeat (cycles) @(posedge fabric_clock);
         #(SAMPLE);
     endtask
 
@@ -509,7 +530,7 @@ module dpu_tb;
             apb_result_data    = '0;
             apb_result_error   = 1'b0;
             if ($realtime != apb_done_time) begin
-                @(posedge pclk);
+                @(posedge apb_clock);
                 #(SAMPLE);
             end
             resets_before  = pclk_resets;
@@ -520,7 +541,7 @@ module dpu_tb;
             apb_pwrite  = apb_request_write;
             apb_paddr   = apb_request_address;
             apb_pwdata  = apb_request_data;
-            @(posedge pclk);
+            @(posedge apb_clock);
             #(SAMPLE);
             apb_penable = 1'b1;
             waits = 0;
@@ -528,9 +549,9 @@ module dpu_tb;
                 ready = apb_pready;
                 error = apb_pslverr;
                 read  = apb_prdata;
-                @(posedge pclk);
+                @(posedge apb_clock);
                 #(SAMPLE);
-                if (pclk_resets != resets_before || !pclk_rst_n) begin
+                if ((pclk_resets != resets_before || !pclk_rst_n) && !scan_mode) begin
                     apb_result_aborted = 1'b1;
                     break;
                 end
@@ -898,6 +919,7 @@ module dpu_tb;
         u_memory.b_delay_ps     = (ready_pct < 100) ? 20000 : 0;
         u_memory.read_error_at  = -1;
         u_memory.write_error_at = -1;
+        u_memory.ar_ready_every = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1149,11 +1171,30 @@ module dpu_tb;
         return {alpha, result[0], result[1], result[2]};
     endfunction
 
-    // Source, destination and expected output of an unscaled frame. The
-    // output is wider or taller than the source when asked, so that
-    // columns and rows clamp.
+    // Surface layout of the next predicted frame, drawn at random unless a
+    // test has drawn it already and kept it
+    int layout_src_base;
+    int layout_src_stride;
+    int layout_dst_base;
+    int layout_dst_stride;
+    int layout_out_base;
+    bit layout_kept;
+
+    function automatic void choose_layout(int width, int src_width);
+        layout_src_base   = 32'h0001_0000 + random_range(0, 255) * 32;
+        layout_src_stride = ((src_width * 4 + 31) / 32) * 32 + random_range(0, 40) * 32;
+        layout_dst_base   = 32'h0004_0000 + random_range(0, 511) * 16;
+        layout_dst_stride = ((width * 4 + 15) / 16) * 16 + random_range(0, 40) * 16;
+        layout_out_base   = 32'h0008_0000 + random_range(0, 15) * 256;
+    endfunction
+
+    // Source, destination and expected output of a frame. The output is
+    // wider or taller than the source when asked, so that columns and rows
+    // clamp. A scaled frame is predicted only for coefficient tables that
+    // take the tap at floor(x * h) and floor(y * v) alone (nearest_tables).
     function automatic void predicted_memory_now(int width, int height, int src_width, int src_height, int stripe,
-                                                 int pitch_extra, logic [4:0] ctrl, logic [7:0] galpha);
+                                                 int pitch_extra, logic [4:0] ctrl, logic [7:0] galpha,
+                                                 int hstep, int vstep);
         int src_base;
         int src_stride;
         int dst_base;
@@ -1168,11 +1209,14 @@ module dpu_tb;
         logic [31:0] pixel;
         logic [9:0]  luma;
 
-        src_base   = 32'h0001_0000 + random_range(0, 255) * 32;
-        src_stride = ((src_width * 4 + 31) / 32) * 32 + random_range(0, 40) * 32;
-        dst_base   = 32'h0004_0000 + random_range(0, 511) * 16;
-        dst_stride = ((width * 4 + 15) / 16) * 16 + random_range(0, 40) * 16;
-        out_base   = 32'h0008_0000 + random_range(0, 15) * 256;
+        if (!layout_kept)
+            choose_layout(width, src_width);
+        layout_kept = 1'b0;
+        src_base   = layout_src_base;
+        src_stride = layout_src_stride;
+        dst_base   = layout_dst_base;
+        dst_stride = layout_dst_stride;
+        out_base   = layout_out_base;
         out_pitch  = (width / 8) * 256 + pitch_extra * 256;
         tile_rows  = (height + 7) / 8;
         region     = tile_rows * out_pitch / 4;
@@ -1201,8 +1245,9 @@ module dpu_tb;
             u_memory.mem[expect_base + i] = 32'hDEAD_BEEF;
             expect_word[i] = 32'hDEAD_BEEF;
             if (x < width && y < height && (offset % out_pitch) < (width / 8) * 256) begin
-                pixel = color_model(u_memory.mem[(src_base >> 2) + clamp(y, 0, src_height - 1) * (src_stride >> 2)
-                                                 + clamp(x, 0, src_width - 1)],
+                pixel = color_model(u_memory.mem[(src_base >> 2)
+                                                 + clamp((longint'(y) * vstep) >> 16, 0, src_height - 1) * (src_stride >> 2)
+                                                 + clamp((longint'(x) * hstep) >> 16, 0, src_width - 1)],
                                     u_memory.mem[(dst_base >> 2) + y * (dst_stride >> 2) + x], x, y, ctrl, galpha);
                 expect_word[i] = pixel;
                 luma = (77 * pixel[29:20] + 150 * pixel[19:10] + 29 * pixel[9:0]) >> 10;
@@ -1221,8 +1266,8 @@ module dpu_tb;
         add_write(REG_OUT_BASE, out_base);
         add_write(REG_OUT_PITCH, out_pitch);
         add_write(REG_OUT_SIZE, (height << 16) | width);
-        add_write(REG_HSTEP, 32'h10000);
-        add_write(REG_VSTEP, 32'h10000);
+        add_write(REG_HSTEP, hstep);
+        add_write(REG_VSTEP, vstep);
         add_write(REG_STRIPE, stripe);
         add_write(REG_IRQ_ENABLE, 32'h1F);
     endfunction
@@ -1234,7 +1279,8 @@ module dpu_tb;
     endfunction
 
     task automatic predicted_frame_setup(int width, int height, int src_width, int src_height, int stripe,
-                                         int pitch_extra, logic [4:0] ctrl, logic [7:0] galpha);
+                                         int pitch_extra, logic [4:0] ctrl, logic [7:0] galpha,
+                                         int hstep = 32'h10000, int vstep = 32'h10000);
         service_width      = width;
         service_height     = height;
         service_src_width  = src_width;
@@ -1243,6 +1289,8 @@ module dpu_tb;
         service_extra      = pitch_extra;
         service_ctrl       = ctrl;
         service_galpha     = galpha;
+        service_hstep      = hstep;
+        service_vstep      = vstep;
         service(SERVICE_FRAME, "");
         for (int i = 0; i < frame_writes; i++)
             write_if_changed(frame_address[i], frame_value[i]);
@@ -1405,6 +1453,8 @@ module dpu_tb;
     logic [7:0]  service_galpha;
     int          service_stripe;
     int          service_extra;
+    int          service_hstep;
+    int          service_vstep;
     logic [15:0] frame_address [0:63];
     logic [31:0] frame_value   [0:63];
     int          frame_writes;
@@ -1427,7 +1477,8 @@ module dpu_tb;
                 SERVICE_LOAD:     load_case_now(service_text);
                 SERVICE_COMPARE:  compare_output_now(service_text);
                 SERVICE_FRAME: predicted_memory_now(service_width, service_height, service_src_width, service_src_height,
-                                                       service_stripe, service_extra, service_ctrl, service_galpha);
+                                                       service_stripe, service_extra, service_ctrl, service_galpha,
+                                                       service_hstep, service_vstep);
                 default:          fail("unknown service request");
             endcase
             service_served = service_served + 1;
@@ -1444,6 +1495,89 @@ module dpu_tb;
 
     task automatic compare_output(string what);
         service(SERVICE_COMPARE, what);
+    endtask
+
+    // Coefficient tables that keep only tap 1 at unity in every phase, so a
+    // scaled frame samples source pixel (floor(x * h), floor(y * v))
+    task automatic nearest_tables();
+        for (int phase = 0; phase < 32; phase++) begin
+            write_ok(TBL_HCOEF + phase * 8, 32'd128 << 9);
+            write_ok(TBL_HCOEF + phase * 8 + 4, 32'h0);
+            write_ok(TBL_VCOEF + phase * 8, 32'd128 << 9);
+            write_ok(TBL_VCOEF + phase * 8 + 4, 32'h0);
+        end
+    endtask
+
+    // Every frame register rewritten while a frame runs: the frame keeps
+    // the values of its START, and the next frame takes the new ones
+    task automatic rewrite_during_frame();
+        bit          accepted;
+        logic [4:0]  irq_status;
+        logic [31:0] started [0:63];
+        logic [15:0] address;
+        int          served;
+
+        nearest_tables();
+        traffic(300, 60);
+        predicted_frame_setup(128, 8, 192, 8, 32, 1, 5'h0F, 8'h40, 32'h18000, 32'h0C000);
+        write_ok(REG_HIST_CLEAR, 32'h1);
+        clear_irq();
+        for (int i = 0; i < 64; i++)
+            started[i] = shadow[i];
+        start_frame(accepted);
+        if (!accepted) begin
+            fail("rewrite: START of the first frame refused");
+            return;
+        end
+
+        // OUT_SIZE first, so that it lands before the later stripes start
+        choose_layout(64, 70);
+        write_ok(REG_OUT_SIZE, (6 << 16) | 64);
+        write_ok(REG_STRIPE, 24);
+        write_ok(REG_HSTEP, 32'h14000);
+        write_ok(REG_VSTEP, 32'h0A000);
+        write_ok(REG_SRC_SIZE, (3 << 16) | 70);
+        write_ok(REG_SRC_BASE, layout_src_base);
+        write_ok(REG_SRC_STRIDE, layout_src_stride);
+        write_ok(REG_DST_BASE, layout_dst_base);
+        write_ok(REG_DST_STRIDE, layout_dst_stride);
+        write_ok(REG_OUT_BASE, layout_out_base);
+        write_ok(REG_OUT_PITCH, (64 / 8) * 256);
+        write_ok(REG_CTRL, 32'h01);
+        write_ok(REG_GALPHA, 32'hC3);
+        for (int i = 0; i < 12; i++) begin
+            for (int m = 0; m < 2; m++) begin
+                logic [31:0] value;
+                address = (m == 0 ? REG_CSC1 : REG_CSC2) + i * 4;
+                do
+                    value = (i >= 9) ? random_range(-300, 300) : ((i % 4 == 0) ? random_range(700, 1300) : random_range(-400, 400));
+                while ((value & register_mask(address)) == started[address >> 2]);
+                write_ok(address, value);
+            end
+        end
+        for (int i = 1; i < 44; i++) begin
+            address = i * 4;
+            if (register_mask(address) != 0 && address != REG_CLKSEL && address != REG_IRQ_ENABLE
+                    && shadow[i] == started[i])
+                fail($sformatf("rewrite: 0x%04x was not given a new value", address));
+        end
+        if (u_memory.w_beats >= u_memory.plan_out_beats)
+            fail("rewrite: the first frame ended before its registers were rewritten");
+
+        wait_frame("rewrite, running frame", frame_limit(expect_pixels), irq_status);
+        check_frame("rewrite, running frame", irq_status, IRQ_DONE);
+        compare_output("rewrite, running frame");
+        compare_histogram("rewrite, running frame");
+        clear_irq();
+
+        // The next frame with the values written during the first; the
+        // prediction keeps them, so nothing is written again
+        served = apb_served;
+        layout_kept = 1'b1;
+        predicted_frame_setup(64, 6, 70, 3, 24, 0, 5'h01, 8'hC3, 32'h14000, 32'h0A000);
+        if (apb_served != served)
+            fail("rewrite: the next frame's prediction differs from the values written during the first");
+        predicted_frame("rewrite, next frame");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1567,6 +1701,70 @@ module dpu_tb;
         write_ok(REG_CLKSEL, 32'h0);
         wait_clock_status(ST_CLK_A, "back to pll_a");
         identity_frame("back on pll_a", 64, 2, 32);
+
+        scan_mode_frame();
+    endtask
+
+    // The root clocks are stopped low around a change of scan_mode, so that
+    // no root sees a short pulse. pll_b keeps running, but the switch holds
+    // it off while CLKSEL selects pll_a.
+    task automatic set_scan_mode(bit value);
+        pll_a_running = 1'b0;
+        fclk_running  = 1'b0;
+        pclk_running  = 1'b0;
+        scan_running  = 1'b0;
+        wait_ns(30.0);
+        scan_mode = value;
+        wait_ns(5.0);
+        pll_a_running = !value;
+        fclk_running  = !value;
+        pclk_running  = !value;
+        scan_running  = 1'b1;
+        wait_ns(50.0);
+    endtask
+
+    // scan_mode with scan_en low: every root runs on scan_clk and every
+    // reset synchronizer is held released, so the block works on scan_clk
+    // alone and ignores its reset ports
+    task automatic scan_mode_frame();
+        logic [4:0] status;
+
+        traffic(0, 100);
+        identity_frame_setup(32, 2, 16, 0);
+        write_ok(REG_GALPHA, 32'h5A);
+        set_scan_mode(1'b1);
+
+        read_expect(REG_ID, ID_VALUE, "scan mode");
+        read_expect(REG_GALPHA, 32'h5A, "scan mode");
+        read_expect(REG_OUT_SIZE, shadow[REG_OUT_SIZE >> 2], "scan mode");
+
+        // Reset ports asserted: no domain enters reset
+        pipe_rst_n = 1'b0;
+        fclk_rst_n = 1'b0;
+        pclk_rst_n = 1'b0;
+        wait_ns(100.0);
+        read_expect(REG_GALPHA, 32'h5A, "scan mode with pclk_rst_n asserted");
+        read_status(status);
+        if ((status & (ST_BUSY | ST_PIPE | ST_FCLK)) != 0)
+            fail($sformatf("scan mode with the reset ports asserted: STATUS 0x%02x shows a domain in reset", status));
+        write_ok(TBL_LUT + 4 * 9, 32'h2468_ACE0);
+        read_expect(TBL_LUT + 4 * 9, 32'h2468_ACE0, "scan mode with pipe_rst_n asserted, LUT read-back");
+        pipe_rst_n = 1'b1;
+        fclk_rst_n = 1'b1;
+        pclk_rst_n = 1'b1;
+        wait_ns(50.0);
+
+        // A frame on scan_clk through all three domains
+        write_ok(REG_GALPHA, 32'hFF);
+        predicted_frame("frame in scan mode");
+
+        // Back in functional mode, after the resets
+        set_scan_mode(1'b0);
+        pulse_resets(7, RESET_MIN);
+        wait_pclk(6);
+        recover("after scan mode");
+        wait_clock_status(ST_CLK_A, "after scan mode");
+        identity_frame("after scan mode", 64, 2, 32);
     endtask
 
     // DR-5, DR-6, DR-7: each reset alone in mid-traffic, then START in the
@@ -1627,6 +1825,29 @@ module dpu_tb;
             write_ok(REG_HIST_CLEAR, 32'h1);
             run_case("small", 1'b1, 5'h0);
         end
+
+        // pclk_rst_n after the pipe has pushed every beat but before any is
+        // written: the beats left in the output FIFO must not reach the
+        // next frame
+        what = "pclk_rst_n with the output FIFO full";
+        traffic(0, 100);
+        identity_frame_setup(64, 4, 64, 0);
+        clear_irq();
+        u_memory.aw_ready_pct = 0;
+        u_memory.w_ready_pct  = 0;
+        start_frame(accepted);
+        if (!accepted)
+            fail({what, ": START refused"});
+        while (u_memory.reads_outstanding() != 0 || u_memory.src_index < u_memory.plan_src_beats)
+            wait_fclk(8);
+        wait_ns(1500.0);
+        if (u_memory.w_beats != 0 || irq)
+            fail({what, ": the frame moved with the write channel stalled"});
+        pulse_resets(4, RESET_MIN);
+        u_memory.aw_ready_pct = 100;
+        u_memory.w_ready_pct  = 100;
+        recover(what);
+        identity_frame({what, ", next frame"}, 64, 4, 64);
 
         // A domain held in reset refuses at once what needs it
         for (int which = 0; which < 2; which++) begin
@@ -2135,6 +2356,8 @@ module dpu_tb;
         pll_a_running = 1'b1;
         recover("table timeout");
 
+        rewrite_during_frame();
+
         // A correct frame and histogram afterwards
         write_ok(REG_HIST_CLEAR, 32'h1);
         run_case("small", 1'b1, 5'h0);
@@ -2159,6 +2382,26 @@ module dpu_tb;
         if (u_memory.interleaved == 0)
             fail("no source and destination beats were interleaved");
         note($sformatf("%0d read beats interleaved with an open burst of the other ID", u_memory.interleaved));
+
+        // Both engines with bursts waiting at every ARREADY: the grants
+        // alternate while both FIFOs have room (five bursts each here)
+        traffic(400, 100);
+        u_memory.ar_ready_pct = 0;
+        load_case("small");
+        program_case("small", 1'b1);
+        clear_irq();
+        start_frame(accepted);
+        if (!accepted)
+            fail("alternation: START refused");
+        wait_ns(300.0);
+        u_memory.ar_ready_every = 8;
+        run_accepted("small with both engines waiting", 1'b1, 5'h0);
+        if (u_memory.ar_count < 8)
+            fail($sformatf("alternation: %0d read bursts, 8 expected at least", u_memory.ar_count));
+        for (int i = 1; i < 8 && i < u_memory.ar_count; i++)
+            if (u_memory.ar_id_log[i] == u_memory.ar_id_log[i - 1])
+                fail($sformatf("alternation: read bursts %0d and %0d both have ARID %0d while both engines waited",
+                               i - 1, i, u_memory.ar_id_log[i]));
 
         // Error responses mark AXI_ERROR and the frame still completes, with
         // the data of an erroring read used as returned
@@ -2282,6 +2525,9 @@ module dpu_tb;
         apb_done_time = -1.0;
         apb_setup_time = 0.0;
         pll_a_running = 1'b1;
+        fclk_running  = 1'b1;
+        pclk_running  = 1'b1;
+        scan_running  = 1'b1;
         pipe_rst_n    = 1'b0;
         fclk_rst_n    = 1'b0;
         pclk_rst_n    = 1'b0;
@@ -2299,6 +2545,7 @@ module dpu_tb;
         expect_hist   = 1'b0;
         expect_irq    = 5'h0;
         plan_fetched  = 0;
+        layout_kept   = 1'b0;
         for (int t = 0; t < 3; t++)
             for (int i = 0; i < 256; i++) begin
                 lut_shadow[t][i] = 32'h0;
