@@ -91,6 +91,25 @@ set_output_delay {*}$register -max 4500.0 $apb_outputs
 set_output_delay {*}$register -min 0.0    $apb_outputs
 
 # ----------------------------------------------------------------------------
+# DFT ports
+# ----------------------------------------------------------------------------
+
+# scan_en deselects every SI input in this mode, so nothing from scan_in is
+# captured and scan_out is read only in shift. The chain ends are bounded by
+# the tester's period instead of a port budget.
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+
+# scan_in reaches only deselected SI inputs, bounded by the tester's period
+set_max_delay 10000.0 -ignore_clock_latency -from $scan_inputs
+# scan_in reaches only deselected SI inputs, so no hold check
+set_false_path -hold -from $scan_inputs
+# scan_out is read only in shift, bounded by the tester's period
+set_max_delay 10000.0 -ignore_clock_latency -to $scan_outputs
+# scan_out is read only in shift, so no hold check
+set_false_path -hold -to $scan_outputs
+
+# ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 

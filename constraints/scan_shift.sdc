@@ -31,6 +31,12 @@ set_case_analysis 1 [get_ports scan_mode]
 # Shift: every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
+# The scan muxes pass only scan_clk in shift. The functional clock inputs are
+# disabled because OpenSTA's clock search does not stop at the constant
+# select, and would give every register a second clock.
+set_disable_timing -from B1 -to Y \
+    [get_cells {u_clk_pipe/u_scan_mux/u_mux u_clk_fabric/u_scan_mux/u_mux u_clk_apb/u_scan_mux/u_mux}]
+
 # ----------------------------------------------------------------------------
 # Variation
 # ----------------------------------------------------------------------------
@@ -66,18 +72,23 @@ set_output_delay {*}$tester -max 4500.0 $scan_outputs
 set_output_delay {*}$tester -min 0.0    $scan_outputs
 
 # ----------------------------------------------------------------------------
-# scan_clk: AXI and APB ports
+# AXI and APB ports in shift
 # ----------------------------------------------------------------------------
 
-# Every port register shifts on scan_clk, so the functional ports are timed
-# against it with the tester's budget.
-set axi_apb_inputs  [get_ports {axi_* apb_*} -filter "direction == input"]
-set axi_apb_outputs [get_ports {axi_* apb_* irq} -filter "direction == output"]
+# Every register takes its scan input in shift, so data at the AXI and APB
+# inputs is never captured and their outputs are not read. The ports are
+# bounded by the tester's period instead of a port budget.
+set functional_inputs  [get_ports {axi_* apb_*} -filter "direction == input"]
+set functional_outputs [get_ports {axi_* apb_* irq} -filter "direction == output"]
 
-set_input_delay  {*}$tester -max 4500.0 $axi_apb_inputs
-set_input_delay  {*}$tester -min 0.0    $axi_apb_inputs
-set_output_delay {*}$tester -max 4500.0 $axi_apb_outputs
-set_output_delay {*}$tester -min 0.0    $axi_apb_outputs
+# AXI and APB inputs are not captured in shift, bounded by the tester's period
+set_max_delay 10000.0 -ignore_clock_latency -from $functional_inputs
+# AXI and APB inputs are not captured in shift, so no hold check
+set_false_path -hold -from $functional_inputs
+# AXI and APB outputs are not read in shift, bounded by the tester's period
+set_max_delay 10000.0 -ignore_clock_latency -to $functional_outputs
+# AXI and APB outputs are not read in shift, so no hold check
+set_false_path -hold -to $functional_outputs
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

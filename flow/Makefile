@@ -39,10 +39,10 @@ SYNTH_INPUTS     := $(sort $(wildcard $(PROJECT)/rtl/*.v)) config.mk flow.sdc \
                     $(PROJECT)/constraints/high.sdc
 FLOORPLAN_INPUTS := outline.tcl floorplan.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl \
                     scan_replace.tcl
-PLACE_INPUTS     :=
-CTS_INPUTS       := post_cts.tcl
+PLACE_INPUTS     := scan_stitch.tcl
+CTS_INPUTS       := pre_cts.tcl post_cts.tcl
 ROUTE_INPUTS     :=
-FINAL_INPUTS     :=
+FINAL_INPUTS     := pre_final.tcl
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -92,7 +92,7 @@ route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),cts,$(ORFS) clean_route do-route)
 
 final: route
-	$(call run_stage,final,$(FINAL_INPUTS),route,$(ORFS) clean_finish do-finish)
+	$(call run_stage,final,$(FINAL_INPUTS),route,$(ORFS) clean_finish do-finish do-gds)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -79,11 +79,34 @@ export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Chains are stitched by location once the flops have their global places,
+# ahead of repair and legalization.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
+# SLVT buffers carry the long tree from the PLL corner; clock gates keep
+# their levels balanced against ungated branches.
+export PRE_CTS_TCL         = $(FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                             -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
+                             -root_buf BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN   = 20
+export HOLD_SLACK_MARGIN   = 10
 export SETUP_SLACK_MARGIN  = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Clock wires stay on the layers that the tree was estimated on.
+export MIN_CLK_ROUTING_LAYER = M5
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final.tcl

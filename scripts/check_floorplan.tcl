@@ -42,6 +42,7 @@ set pin_channel       10.0
 set top_signal_layer  M7
 set grid_layers       {M8 M9}
 set non_scan_patterns {u_clk_pipe/u_switch/* */u_rst/stage* */u_*_rst/stage*}
+set scan_chains       16
 
 set north_ports {axi_* fclk fclk_rst_n}
 set west_ports  {apb_* irq pclk pclk_rst_n pipe_rst_n scan_*}
@@ -392,6 +393,63 @@ set line [format "scan flops %d of %d outside the synchronizers (%.1f%%)" \
     $scan_flops $flop_count [expr {$flop_count ? 100.0 * $scan_flops / $flop_count : 0}]]
 if {[llength $other_flops]} {
     fail "$line; not scanned: [lrange $other_flops 0 4]"
+} else {
+    pass $line
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Shift inputs and scan outputs reached from a net, through the buffers that
+# repair adds on long chain links.
+proc shift_loads {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $inst
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set chained {}
+set chain_faults {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set loads [shift_loads [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    set last ""
+    while {[llength $loads] == 1 && ![string match scan_out* [lindex $loads 0]]} {
+        set last [lindex $loads 0]
+        if {[dict exists $chained [$last getName]]} {
+            lappend chain_faults "chain $chain loops at [$last getName]"
+            break
+        }
+        dict set chained [$last getName] $chain
+        set loads [shift_loads [[$last findITerm QN] getNet]]
+    }
+    if {$loads ne [list "scan_out\[$chain\]"]} {
+        lappend chain_faults "chain $chain ends on {[lrange $loads 0 2]} instead of scan_out\[$chain\]"
+    } elseif {$last ne "" && [string match */stage1* [$last getName]]} {
+        lappend chain_faults "chain $chain ends on the synchronizer stage [$last getName]"
+    }
+}
+set line "$scan_chains scan chains hold [dict size $chained] of $scan_flops scan flops"
+if {[llength $chain_faults] || [dict size $chained] != $scan_flops} {
+    fail "$line; [lrange $chain_faults 0 2]"
 } else {
     pass $line
 }
