@@ -432,7 +432,7 @@ Pixel words inside the pipe are {A[1:0], R[11:0], G[11:0], B[11:0]}.
 8 Size
 ======
 
-The first synthesis (flow settings of section 12) counted 102,717 cells at
+The first synthesis (run R1, flow settings of section 12) counted 102,717 cells at
 VTAPS = 4 and 100,430 at VTAPS = 3, against a planned 49,000. VTAPS = 3 is
 nearest the plan, so the design uses three vertical taps, four line buffers
 and 21 macros. The count is about twice the plan's because the plan's unit

@@ -1,0 +1,20 @@
+.. ==========================================================================
+.. runs.rst
+.. Table of flow runs
+.. ==========================================================================
+
+=====
+Runs
+=====
+
+Each run that decided something has a record beside this table. Slack is at
+SS in high mode; "ideal" means before the clock tree. Area is the placed
+standard cell area.
+
+===== ========== =========== ============ ====== ======== ========= ========= ===========================
+Run   Commit     Stage       WNS (ps)     TNS    Hold     Overflow  DRC       Area (um2)
+===== ========== =========== ============ ====== ======== ========= ========= ===========================
+R1    9967077    placement   +8.6 ideal   0      not run  not run   not run   12,060 at synthesis, VTAPS 4
+R3    3eb054a    placement   +44.4 ideal  0      not run  not run   not run   VTAPS 3, stage fixes
+R4    b303c9b    placement   +82.7 ideal  0      not run  not run   not run   12,610
+===== ========== =========== ============ ====== ======== ========= ========= ===========================
