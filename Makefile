@@ -8,7 +8,7 @@ NUM_CORES    ?= 8
 SIGNOFF      := signoff run signoff/dpu.toml
 FLOW         := $(MAKE) -C flow NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci cases model bench switch xcheck check-rtl synth floorplan place cts route final \
+.PHONY: ci cases model bench switch scan xcheck check-rtl synth floorplan place cts route final \
         early check-floorplan signoff views clean
 
 # ----------------------------------------------------------------------------
@@ -41,6 +41,10 @@ switch:
 	tests/switch/run.sh
 	tests/switch/run.sh --bad
 
+scan:
+	tests/scan/run.sh
+	tests/scan/run.sh --bad
+
 xcheck:
 	tests/xcheck/run.sh
 	tests/xcheck/run.sh --bad
@@ -62,7 +66,7 @@ check-floorplan:
 # Sign-off and hand-off views
 # ----------------------------------------------------------------------------
 
-signoff: final switch
+signoff: final switch xcheck scan
 	$(SIGNOFF)
 
 clean:

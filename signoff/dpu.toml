@@ -7,13 +7,16 @@ include = "signoff/dpu.limits.toml"
 design  = "design.json"
 patience = 4
 
+[vars]
+stage = "6_final"
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
 [files]
 synth = "build/flow/results/1_2_yosys.v"
-odb   = "build/flow/results/6_final.odb"
+odb   = "build/flow/results/$stage.odb"
 gds   = "build/flow/results/6_final.gds"
 
 # ----------------------------------------------------------------------------
