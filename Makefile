@@ -9,7 +9,7 @@ SIGNOFF      := signoff run signoff/dpu.toml
 FLOW         := $(MAKE) -C flow NUM_CORES=$(NUM_CORES)
 
 .PHONY: ci cases model bench switch scan xcheck check-rtl synth floorplan place cts route final \
-        early check-floorplan signoff views clean
+        early check-floorplan check-clocks check-slvt signoff views clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -62,12 +62,27 @@ early:
 check-floorplan:
 	openroad -exit -no_init scripts/check_floorplan.tcl
 
+# Insertion and skew from the PLL and fclk pins, both modes, SS and FF
+check-clocks:
+	for mode in high low; do DPU_MODE=$$mode openroad -exit -no_init scripts/clock_report.tcl || exit 1; done
+
+# SLVT share of the routed design; a limit of 5% must fail
+check-slvt:
+	DPU_ODB=build/flow/results/6_final.odb openroad -exit -no_init scripts/timing_report.tcl
+	! DPU_SLVT_LIMIT=0.05 DPU_ODB=build/flow/results/6_final.odb openroad -exit -no_init scripts/timing_report.tcl > /dev/null
+
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off views
 # ----------------------------------------------------------------------------
 
-signoff: final switch xcheck scan
-	$(SIGNOFF)
+# Every check runs; the target fails at the end if any of them failed
+signoff: final
+	status=0; \
+	for check in switch xcheck scan check-floorplan check-clocks check-slvt; do \
+	    $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	$(SIGNOFF) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/tb

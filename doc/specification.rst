@@ -492,8 +492,11 @@ fclk root sits at the fclk pin and the pclk root at the west edge. Insertion
 is measured from the PLL pin through the switch and the scan mux, and from
 the fclk pin, over every register and macro clock pin, and must stay within
 350 ps with 80 ps of skew at SS and FF in high and low mode. A stock tree on
-the first floorplan measured 579 ps of pipe_clk insertion at SS, so the tree
-needs the planned spine. Macro clock pins are balanced with the flops around
+the first floorplan measured 579 ps of pipe_clk insertion at SS. With the
+roots fixed where the clocks enter, SLVT gates and muxes and clock wires on
+M5 the tree of run R5 measures 413 ps and 67 ps of skew at SS (299 ps at FF),
+and fclk 265 ps, so pipe_clk still needs the planned spine of buffers on M7
+to one tap per region with the unit clock gates at the taps. Macro clock pins are balanced with the flops around
 them and macro-input hold is repaired with delay cells, because the macros
 need 50 ps of hold at every corner.
 

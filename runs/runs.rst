@@ -18,4 +18,5 @@ R1    9967077    placement   +8.6 ideal   0      not run  not run   not run   12
 R3    3eb054a    placement   +44.4 ideal  0      not run  not run   not run   VTAPS 3, stage fixes
 R4    b303c9b    placement   +82.7 ideal  0      not run  not run   not run   12,610
 R5    b303c9b    clock tree  +43.4        0      +8.2 FF  not run   not run   +1.3% (3,390 hold buffers)
+R5    b303c9b    global rt.  +12.4        0      met      0         not run   100,872 cells
 ===== ========== =========== ============ ====== ======== ========= ========= ===========================

@@ -109,4 +109,5 @@ foreach {clock label} {pipe_clk pipe_clk fclk fclk} {
 
 if {$failures} {
     puts "clock_report: $failures over the limits ($insertion_limit ps insertion, $skew_limit ps skew)"
+    exit 1
 }

@@ -8,7 +8,7 @@ source /opt/signoff/sdc.tcl
 set odb_file  [expr {[info exists ::env(DPU_ODB)] ? $::env(DPU_ODB) : "build/flow/results/3_place.odb"}]
 set mode      [expr {[info exists ::env(DPU_MODE)] ? $::env(DPU_MODE) : "high"}]
 set lib_dir   $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set slvt_limit 0.25
+set slvt_limit [expr {[info exists ::env(DPU_SLVT_LIMIT)] ? $::env(DPU_SLVT_LIMIT) : 0.25}]
 set margin     [expr {[info exists ::env(DPU_MARGIN)] ? $::env(DPU_MARGIN) : 0.0}]
 
 # ----------------------------------------------------------------------------
@@ -87,3 +87,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 set share [expr {double([dict get $counts SL]) / $total}]
 puts [format "cells %d: LVT %d, RVT %d, SLVT %d (%.1f%%, limit %.0f%%)" $total \
     [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100 * $share}] [expr {100 * $slvt_limit}]]
+
+if {$share > $slvt_limit} {
+    puts "FAIL  SLVT share over its limit"
+    exit 1
+}

@@ -62,6 +62,49 @@ stage  = "layout"
 reason = "scan flops are swapped and stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Bumps for integration: one VDD and one VSS bump every 50 um in each
+# direction, each on the nearest M9 strap of its net; the sites over the PLL
+# keep-out have no strap and feed nothing.
+[power]
+sources.VDD = [
+    ["M9", 20.66, 25.0],
+    ["M9", 20.66, 75.0],
+    ["M9", 20.66, 125.0],
+    ["M9", 20.66, 175.0],
+    ["M9", 70.66, 25.0],
+    ["M9", 70.66, 75.0],
+    ["M9", 70.66, 125.0],
+    ["M9", 70.66, 175.0],
+    ["M9", 120.66, 25.0],
+    ["M9", 120.66, 75.0],
+    ["M9", 120.66, 125.0],
+    ["M9", 120.66, 175.0],
+    ["M9", 170.66, 75.0],
+    ["M9", 170.66, 125.0],
+    ["M9", 170.66, 175.0],
+]
+sources.VSS = [
+    ["M9", 33.16, 25.0],
+    ["M9", 33.16, 75.0],
+    ["M9", 33.16, 125.0],
+    ["M9", 33.16, 175.0],
+    ["M9", 83.16, 25.0],
+    ["M9", 83.16, 75.0],
+    ["M9", 83.16, 125.0],
+    ["M9", 83.16, 175.0],
+    ["M9", 133.16, 25.0],
+    ["M9", 133.16, 75.0],
+    ["M9", 133.16, 125.0],
+    ["M9", 133.16, 175.0],
+    ["M9", 183.16, 75.0],
+    ["M9", 183.16, 125.0],
+    ["M9", 183.16, 175.0],
+]
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
