@@ -9,7 +9,7 @@ SIGNOFF      := signoff run signoff/dpu.toml
 FLOW         := $(MAKE) -C flow NUM_CORES=$(NUM_CORES)
 
 .PHONY: ci cases model bench switch scan xcheck check-rtl synth floorplan place cts route final \
-        early check-floorplan check-clocks check-slvt signoff views clean
+        eco early check-floorplan check-clocks check-slvt signoff views clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -75,14 +75,23 @@ check-slvt:
 # Sign-off and hand-off views
 # ----------------------------------------------------------------------------
 
+# Supply pins of the tree stage's delay cells, on the routed database
+eco: final
+	DPU_BUILD=build/flow openroad -exit -no_init flow/eco_connect.tcl
+
 # Every check runs; the target fails at the end if any of them failed
-signoff: final
+signoff: eco
 	status=0; \
 	for check in switch xcheck scan check-floorplan check-clocks check-slvt; do \
 	    $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	$(SIGNOFF) || status=1; \
 	exit $$status
+
+# GDS, LEF, Liberty (SS and FF), netlist, SPEF and the SDC of each mode
+views: final
+	DPU_CORNER=SS openroad -exit -no_init scripts/views.tcl
+	DPU_CORNER=FF openroad -exit -no_init scripts/views.tcl
 
 clean:
 	rm -rf build/flow build/signoff build/tb

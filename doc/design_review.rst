@@ -89,35 +89,39 @@ A run marked *planned* is not built yet.
      - serious
      - The scan_shift constraints also clock the switch flops with pll_a and
        pll_b; matched scan_clk delays; lockup latches.
-     - sign-off timing in scan_shift (*planned*: scan stitching)
+     - scan_shift constraints and the early sign-off run; scan flush
+       simulation (tests/scan); sign-off timing in scan_shift on the
+       routed database (*planned*)
    * - DR-10
      - pipe_clk insertion from the corner root is about 450 ps against 350.
      - serious
      - Spine of buffers on upper layers to one tap per region, unit clock
        gates at the taps; a trial tree on the first floorplan.
-     - clock report script on the trial tree (*planned* on the final layout)
+     - clock report script (scripts/clock_report.tcl): 413 ps at SS on the
+       R5 tree, still over 350 ps and listed as open
    * - DR-11
      - Macros clocked early use the skew budget and still need hold repair at
        FF.
      - serious
      - Macro clock pins balanced with their flops; delay cells at macro
        inputs; register file write masks tied high.
-     - sign-off hold at FF (*planned*)
+     - tree stage of R5 (FF hold +8.2 ps after repair, macro clock pins on
+       their own leaf buffers); sign-off hold at FF (*planned*)
    * - DR-12
      - An fclk root at the south-east corner runs 358 um before any fanout.
      - serious
      - Each root and its reset synchronizer sit where the clock enters.
-     - clock report script (fclk)
+     - clock report script: fclk 265 ps at SS, 45 ps skew (R5)
    * - DR-13
      - The north band's west half is too narrow for three regfile pairs.
      - minor
      - Band split at 95 and 70 um.
-     - floorplan check script
+     - floorplan check script (pin channels of 10 um, halos, orientations)
    * - DR-14
      - A macro-launched stage has about 650 ps, not 800.
      - minor
      - Stated in the pipeline rules.
-     - placed timing at SS
+     - placed timing at SS (R4: +82.7 ps)
    * - DR-15
      - Vertical down with horizontal up runs at about 0.66 of a pixel per
        cycle.
@@ -187,3 +191,46 @@ were fixed as the table shows.
        clock edge, which discards the request; accesses end with PSLVERR
        until then.
      - ``apb`` (START with pll_a stopped, no later traffic)
+
+3 Weaknesses found later
+========================
+
+The cases below were found while the units were built and tested. They are
+not fixed, and each is kept here with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Case
+     - Severity
+     - Reason it stands
+     - Seen by
+   * - A PLL output that stops high cannot be switched away from, even with
+       pipe_rst_n: the ICG of that source holds its latch closed while its
+       clock is high, so clearing the enable does not reach the gate and
+       pipe_clk stays high.
+     - serious
+     - The fix (an AND-OR combiner with the enables, which forces pipe_clk
+       low in reset) changes the switch's structure and its hold check; not
+       made yet. The bench and the switchover simulation stop sources low
+       only.
+     - switch unit tests (reasoning, confirmed in simulation)
+   * - The switch needs CLKSEL to stay put for about 6 ns; a select that
+       flips back while both enables are off can enable both sides.
+     - minor
+     - CLKSEL is a pclk register and an APB write takes at least 20 ns, so
+       no access pattern reaches it.
+     - zero-delay sweep of select hold times
+   * - In scan mode every domain runs on scan_clk at 100 MHz, so HIST_CLEAR
+       (256 pipe cycles) outlasts the 64-cycle APB timeout.
+     - minor
+     - Scan mode is for test; functional clearing runs at 600 MHz or more.
+     - bench ``clkswitch`` (the scan check avoids HIST_CLEAR)
+   * - Four mutants survive: the p0 value in horizontal bypass (its low 16
+       bits are the same), the pipe clock-gate enable (power only), u_pack's
+       beat counter not cleared on abort (reloaded at the next start) and
+       u_regs reloading the held table data (PWDATA is stable by protocol).
+     - minor
+     - No port shows them; the mutation bars are met.
+     - sign-off mutants

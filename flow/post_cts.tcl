@@ -248,6 +248,17 @@ dict for {root count} $stages {
     set stage_delay [expr {([dict get $first $root] - [dict get $before $root]) / $count}]
     delay_chain $root [expr {int(round(($latest - [dict get $before $root]) / $stage_delay))}]
 }
+# The delay cells are new dont_touch instances, which global_connect passes
+# over: tie their supply pins to the grid nets here
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![string match scan_delay_* [$inst getName]]} continue
+    $inst setDoNotTouch 0
+    [$inst findITerm VDD] connect [$block findNet VDD]
+    [$inst findITerm VSS] connect [$block findNet VSS]
+    $inst setDoNotTouch 1
+}
+
 dict for {root arrival} [shift_arrivals] {
     utl::info FLW 936 [format "shift: scan_clk at the %s registers %.0f ps, %.0f ps unmatched" \
         $root $arrival [dict get $before $root]]

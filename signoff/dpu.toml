@@ -8,7 +8,7 @@ design  = "design.json"
 patience = 4
 
 [vars]
-stage = "6_final"
+stage = "7_eco"
 
 # ----------------------------------------------------------------------------
 # Views
