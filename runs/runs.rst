@@ -19,4 +19,5 @@ R3    3eb054a    placement   +44.4 ideal  0      not run  not run   not run   VT
 R4    b303c9b    placement   +82.7 ideal  0      not run  not run   not run   12,610
 R5    b303c9b    clock tree  +43.4        0      +8.2 FF  not run   not run   +1.3% (3,390 hold buffers)
 R5    b303c9b    global rt.  +12.4        0      met      0         not run   100,872 cells
+R6    b303c9b    routed      met (h, l)   0      scan -89 0         0, DRC ok 108,603 instances, 51.2%
 ===== ========== =========== ============ ====== ======== ========= ========= ===========================
