@@ -44,7 +44,12 @@ drc          PASS
 lvs          PASS
 corners      PASS
 parasitics   PASS
-slack        FAIL     high and low pass setup and hold at SS and FF; scan_shift
+sdc          PASS     33 items
+constrained  PASS     resets bounded by set_max_delay alone
+exceptions   PASS     99 exceptions, each with its reason
+clocks       FAIL     4 of 9,186 clock pins in u_regs at 70.8 ps slew at TT (limit 60);
+                      latencies and port skew pass
+slack        FAIL     high and low pass setup (+23.5 ps) and hold at SS and FF; scan_shift
                       misses hold (SS -89 ps, 39 endpoints; FF -59 ps, 274) and
                       removal (FF -34 ps, 2 endpoints)
 electrical   FAIL     scan_mode net slew 0.47 ns at the clock roots' selects (limit
