@@ -37,9 +37,10 @@ macros       PASS     21 macros
 grid         PASS     on the ECO database (24 supply pins on no net before it)
 routing      PASS     no violation, no open or short; 490,390 um of signal wire
 antenna      N/A      the kit has no antenna rules
-power        PASS     96.6 mW on the workload (before the ECO; rerun pending)
-ir           ERROR    stopped on the unconnected delay cells; rerun on the ECO
-                      database pending
+power        PASS     96.6 mW on the workload (ECO database)
+ir           FAIL     VDD 14.1% (98.7 mV at an output FIFO macro), VSS 6.8%
+                      (47.7 mV at the VCOEF macro), limit 2%; the first run had
+                      stopped on the delay cells' unconnected supply pins
 drc          PASS
 lvs          PASS
 corners      PASS
@@ -68,6 +69,16 @@ shift paths between trees get repair at FF. The next flow run repairs hold
 in each mode's constraints as well. The slew and port-buffer misses come from
 ORFS's buffer_ports, which skips inputs under case analysis; the fix is an
 insert_buffer on each DFT input in the floorplan stage.
+
+From the IR check on the ECO database::
+
+    fail drop/VSS: 6.8144 % (at most 2), 47.7 mV at u_hscale/u_vcoef/u_macro (124.054, 99.12)
+    fail drop/VDD: 14.104 % (at most 2), 98.7 mV at u_out_fifo/g_lane[3].u_ram/u_macro (187.726, 168.384)
+
+Both worst points are macro supply pins. The drop there is several times the
+flow's own report (19.7 mV with every M9 strap fed), so the path from the
+bumps through the M5 macro grids to the macros' M4 pins is the first thing
+to widen; the grid has not been sized for the macro currents yet.
 
 The project's own checks on the same database: the scan flush returned the
 pattern on all sixteen chains (tests/scan), the floorplan check passed, the
