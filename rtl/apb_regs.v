@@ -114,7 +114,9 @@ module apb_regs (
     integer i;
     integer j;
 
-    reg  [1:0]  state;
+    // Kept in its written encoding, so that the netlist's state
+    // registers keep the RTL's names and bits.
+    (* fsm_encoding = "none" *) reg  [1:0]  state;
     reg  [5:0]  wait_count;
     reg  [4:0]  irq_status;
     reg  [4:0]  irq_enable;

@@ -290,7 +290,9 @@ module axi_read #(
     // Source stripe geometry
     // ------------------------------------------------------------------------
 
-    reg  [2:0]  src_state;
+    // Kept in its written encoding, so that the netlist's state
+    // registers keep the RTL's names and bits.
+    (* fsm_encoding = "none" *) reg  [2:0]  src_state;
     reg  [12:0] src_x0;
     wire        geom_done;
     wire [12:0] geom_rl;
@@ -415,7 +417,9 @@ module axi_read #(
     // Destination engine
     // ------------------------------------------------------------------------
 
-    reg  [2:0]  dst_state;
+    // Kept in its written encoding, so that the netlist's state
+    // registers keep the RTL's names and bits.
+    (* fsm_encoding = "none" *) reg  [2:0]  dst_state;
     reg  [12:0] dst_x0;
     reg  [12:0] dst_row;
     reg  [31:4] dst_row_base;

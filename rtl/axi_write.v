@@ -94,7 +94,9 @@ module axi_write (
     // Tile address sequence
     // ------------------------------------------------------------------------
 
-    reg  [1:0]  gen_state;
+    // Kept in its written encoding, so that the netlist's state
+    // registers keep the RTL's names and bits.
+    (* fsm_encoding = "none" *) reg  [1:0]  gen_state;
     reg  [12:0] gen_x0;
     reg  [12:0] gen_row;
     reg  [6:0]  gen_tiles;

@@ -32,7 +32,9 @@ module fabric_control (
 
     localparam [4:0] TAIL     = 5'd31;
 
-    reg [1:0] state;
+    // Kept in its written encoding, so that the netlist's state
+    // registers keep the RTL's names and bits.
+    (* fsm_encoding = "none" *) reg [1:0] state;
     reg       frame_req_prev;
     reg [4:0] tail;
 

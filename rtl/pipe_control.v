@@ -50,7 +50,9 @@ module pipe_control (
 
     localparam [4:0] TAIL     = 5'd31;
 
-    reg [2:0] state;
+    // Kept in its written encoding, so that the netlist's state
+    // registers keep the RTL's names and bits.
+    (* fsm_encoding = "none" *) reg [2:0] state;
     reg       frame_req_prev;
     reg       tbl_req_prev;
     reg [4:0] tail;

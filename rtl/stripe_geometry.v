@@ -34,7 +34,9 @@ module stripe_geometry #(
     localparam MULT  = 2'd2;
     localparam CLAMP = 2'd3;
 
-    reg [1:0]  state;
+    // Kept in its written encoding, so that the netlist's state
+    // registers keep the RTL's names and bits.
+    (* fsm_encoding = "none" *) reg [1:0]  state;
     reg [3:0]  step;
 
     // Shift-add products: x0 * hstep into p0, x_last * hstep, (out_height - 1) * vstep

@@ -145,7 +145,9 @@ module vscale #(
     localparam PREP_COEF  = 3'd5;
     localparam PREP_WAIT  = 3'd6;
 
-    reg  [2:0]            prep_state;
+    // Kept in its written encoding, so that the netlist's state
+    // registers keep the RTL's names and bits.
+    (* fsm_encoding = "none" *) reg  [2:0]            prep_state;
     reg  [12:0]           prep_row;
     reg  [15:0]           vfrac;
     reg  [2:0]            advance;
