@@ -8,7 +8,7 @@ NUM_CORES    ?= 8
 SIGNOFF      := signoff run signoff/dpu.toml
 FLOW         := $(MAKE) -C flow NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci cases model bench switch scan xcheck check-rtl synth floorplan place cts route final \
+.PHONY: ci cases model bench switch switch-netlist scan xcheck check-rtl synth floorplan place cts route final \
         eco early check-floorplan check-clocks check-slvt signoff views clean
 
 # ----------------------------------------------------------------------------
@@ -40,6 +40,14 @@ bench:
 switch:
 	tests/switch/run.sh
 	tests/switch/run.sh --bad
+
+# Switchover on the routed netlist with SDF at SS and FF; each corner's
+# broken variant must be caught
+switch-netlist:
+	tests/switch/run.sh --netlist=build/flow/results --corner=SS
+	tests/switch/run.sh --netlist=build/flow/results --corner=FF
+	tests/switch/run.sh --netlist=build/flow/results --corner=SS --bad
+	tests/switch/run.sh --netlist=build/flow/results --corner=FF --bad=sdf
 
 scan:
 	tests/scan/run.sh
@@ -75,21 +83,21 @@ check-slvt:
 # Sign-off and hand-off views
 # ----------------------------------------------------------------------------
 
-# Supply pins of the tree stage's delay cells, on the routed database
-eco: final
-	DPU_BUILD=build/flow openroad -exit -no_init flow/eco_connect.tcl
+# Shift-mode hold, clock leaf slew and late slew on the routed database
+eco:
+	$(FLOW) eco
 
 # Every check runs; the target fails at the end if any of them failed
 signoff: eco
 	status=0; \
-	for check in switch xcheck scan check-floorplan check-clocks check-slvt; do \
+	for check in switch switch-netlist xcheck scan check-floorplan check-clocks check-slvt; do \
 	    $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	$(SIGNOFF) || status=1; \
 	exit $$status
 
 # GDS, LEF, Liberty (SS and FF), netlist, SPEF and the SDC of each mode
-views: final
+views: eco
 	DPU_CORNER=SS openroad -exit -no_init scripts/views.tcl
 	DPU_CORNER=FF openroad -exit -no_init scripts/views.tcl
 

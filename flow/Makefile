@@ -29,7 +29,7 @@ export DPU_BUILD := $(BUILD)
 
 OPENROAD     := openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts route final clock_report timing_report clean
+.PHONY: synth floorplan place cts route final eco clock_report timing_report clean
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -39,10 +39,11 @@ SYNTH_INPUTS     := $(sort $(wildcard $(PROJECT)/rtl/*.v)) config.mk flow.sdc \
                     $(PROJECT)/constraints/high.sdc
 FLOORPLAN_INPUTS := outline.tcl floorplan.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl \
                     scan_replace.tcl
-PLACE_INPUTS     := scan_stitch.tcl
+PLACE_INPUTS     := scan_stitch.tcl pre_resize.tcl post_resize.tcl
 CTS_INPUTS       := pre_cts.tcl post_cts.tcl
 ROUTE_INPUTS     :=
 FINAL_INPUTS     := pre_final.tcl
+ECO_INPUTS       := eco.tcl $(PROJECT)/constraints/scan_shift.sdc
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -92,7 +93,21 @@ route: cts
 	$(call run_stage,route,$(ROUTE_INPUTS),cts,$(ORFS) clean_route do-route)
 
 final: route
-	$(call run_stage,final,$(FINAL_INPUTS),route,$(ORFS) clean_finish do-finish do-gds)
+	$(call run_stage,final,$(FINAL_INPUTS),route,$(ORFS) clean_finish do-finish do-gds && \
+	    cp $(BUILD)/results/6_final.odb $(BUILD)/results/6_pre_eco.odb && \
+	    cp $(BUILD)/results/6_final.spef $(BUILD)/results/6_pre_eco.spef)
+
+# The ECO edits the final database (kept as 6_pre_eco.odb, so that the stage
+# can run again) and writes it as 6_1_fill.odb, from which
+# the flow's report and GDS steps write 6_final.* again. ORFS's run target
+# pipes through tee and loses the exit status, so the database that eco.tcl
+# writes last is the proof that it finished.
+eco: final
+	$(call run_stage,eco,$(ECO_INPUTS),final,\
+	    rm -f $(BUILD)/results/6_1_fill.odb && \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	    test -f $(BUILD)/results/6_1_fill.odb && \
+	    $(ORFS) do-6_report do-gds)
 
 # ----------------------------------------------------------------------------
 # Checks

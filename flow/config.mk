@@ -83,6 +83,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # ahead of repair and legalization.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# The resizer repairs the scan_mode net as a signal (see pre_resize.tcl).
+export PRE_RESIZE_TCL      = $(FLOW_DIR)/pre_resize.tcl
+export POST_RESIZE_TCL     = $(FLOW_DIR)/post_resize.tcl
+
+# Slew and load are repaired with a margin: the first routed database had
+# high-fanout selects 5% over the 320 ps limit at SS once extracted.
+export SLEW_MARGIN         = 15
+export CAP_MARGIN          = 10
+
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------

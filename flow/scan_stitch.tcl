@@ -280,6 +280,57 @@ foreach band $bands chain_entry $chain_indices {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers of the chain ends
+# ----------------------------------------------------------------------------
+
+# The flow buffers ports before global placement, when the chain ends are not
+# yet connected, so each scan_in and scan_out port gets its buffer here, at
+# the pin, ahead of the resizer's repair. A chain then meets no logic at a
+# port, and its first and last flops see a buffer's drive and load.
+proc buffer_port {name} {
+    set block  [ord::get_db_block]
+    set bterm  [$block findBTerm $name]
+    set net    [$bterm getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 937 "port $name is not connected"
+    }
+    regsub -all {[^A-Za-z0-9]+} $name _ base
+    set base   [string trimright $base _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] dft_port_$base]
+    set inner  [odb::dbNet_create $block dft_port_${base}_net]
+
+    # At the pin, pulled into the core; legalization finds the row.
+    set pin  [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - 1000, ([$pin yMin] + [$pin yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    }
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    buffer_port "scan_in\[$chain\]"
+    buffer_port "scan_out\[$chain\]"
+}
+utl::info FLW 938 "[expr {2 * $chain_count}] scan ports buffered at their pins"
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 

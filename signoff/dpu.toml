@@ -8,7 +8,7 @@ design  = "design.json"
 patience = 4
 
 [vars]
-stage = "7_eco"
+stage = "6_final"
 
 # ----------------------------------------------------------------------------
 # Views
@@ -70,21 +70,21 @@ reason = "scan flops are swapped and stitched after placement"
 # keep-out have no strap and feed nothing.
 [power]
 sources.VDD = [
-    ["M9", 20.66, 25.0],
-    ["M9", 20.66, 75.0],
-    ["M9", 20.66, 125.0],
-    ["M9", 20.66, 175.0],
-    ["M9", 70.66, 25.0],
-    ["M9", 70.66, 75.0],
-    ["M9", 70.66, 125.0],
-    ["M9", 70.66, 175.0],
-    ["M9", 120.66, 25.0],
-    ["M9", 120.66, 75.0],
-    ["M9", 120.66, 125.0],
-    ["M9", 120.66, 175.0],
-    ["M9", 170.66, 75.0],
-    ["M9", 170.66, 125.0],
-    ["M9", 170.66, 175.0],
+    ["M9", 23.785, 25.0],
+    ["M9", 23.785, 75.0],
+    ["M9", 23.785, 125.0],
+    ["M9", 23.785, 175.0],
+    ["M9", 73.785, 25.0],
+    ["M9", 73.785, 75.0],
+    ["M9", 73.785, 125.0],
+    ["M9", 73.785, 175.0],
+    ["M9", 123.785, 25.0],
+    ["M9", 123.785, 75.0],
+    ["M9", 123.785, 125.0],
+    ["M9", 123.785, 175.0],
+    ["M9", 173.785, 75.0],
+    ["M9", 173.785, 125.0],
+    ["M9", 173.785, 175.0],
 ]
 sources.VSS = [
     ["M9", 33.16, 25.0],

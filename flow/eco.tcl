@@ -1,0 +1,203 @@
+# ============================================================================
+# eco.tcl
+# Shift-mode hold, clock leaf slew and late slew on the routed database
+# ============================================================================
+#
+# Run inside the flow's environment (make -C flow eco). Reads the final
+# stage's database (6_pre_eco.odb) with the scan_shift constraints and the final extraction at the slow and
+# fast corners, and writes 6_1_fill.odb, from which the flow's report and
+# GDS steps write 6_final.* again.
+#
+# Why: the flow repairs hold against the functional constraints only. In
+# shift, scan_clk enters all three trees, so the paths from scan_in to the
+# first flops, the paths between the trees and pipe_hold into the pipe reset
+# synchronizer get hold and removal checks that no earlier step saw (first
+# routed database: -89 ps at SS, -59 ps at FF). The repair adds delay cells
+# at the failing loads only; a shift path's SI input is unused in function,
+# and the other loads it fixes are crossings that the functional constraints
+# bound by set_max_delay.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+file copy -force $::env(PROJECT_DIR)/constraints/scan_shift.sdc $::env(RESULTS_DIR)/eco_scan_shift.sdc
+load_design 6_pre_eco.odb eco_scan_shift.sdc
+read_spef $::env(RESULTS_DIR)/6_pre_eco.spef
+
+# The port budgets count from the registers' mean clock arrival on the built
+# tree, so the constraints are read again once the parasitics are in. The
+# DFT ports' delays are removed first: OpenSTA crashes when a second reading
+# sets them over the first.
+set ::clock_tree_built 1
+set dft_inputs [get_ports {scan_in* scan_en scan_mode}]
+unset_input_delay -clock [get_clocks scan_clk] $dft_inputs
+unset_output_delay -clock [get_clocks scan_clk] [get_ports scan_out*]
+read_sdc $::env(RESULTS_DIR)/eco_scan_shift.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc worst {corner delay} {
+    set path [lindex [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+        return "none"
+    }
+    return [format "%.1f" [get_property $path slack]]
+}
+
+proc report_slack {label} {
+    foreach corner {slow fast} {
+        utl::info FLW 950 [format "eco %s scan_shift %s: setup %s ps, hold %s ps" $label $corner \
+            [worst $corner max] [worst $corner min]]
+    }
+}
+
+report_slack before
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+# Cells that the edits do not touch keep their places; only new and resized
+# cells move in legalization.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+proc footprint {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set instances_before [llength [$block getInsts]]
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [footprint $inst]
+}
+set nets_before {}
+foreach net [$block getNets] {
+    dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# Clock leaves: the first routed database had four pclk register pins at
+# 70.8 ps of slew at TT against 60. A clock buffer whose sinks see more than
+# 75 ps at SS is sized up one step for each 75 ps, at most three.
+set clock_resized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set worst_slew 0.0
+    foreach iterm $sinks {
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin eq ""} continue
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew ne "" && $slew > $worst_slew} {
+                set worst_slew $slew
+            }
+        }
+    }
+    if {$worst_slew <= 75.0} continue
+    set master [[$driver getMaster] getName]
+    if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size flavor]} {
+        utl::warn FLW 951 [format "clock net %s: %.1f ps at SS, driver %s not sized" \
+            [$net getName] $worst_slew $master]
+        continue
+    }
+    set sizes {2 4 6f 8 12f 16f 24}
+    set index [lsearch $sizes $size]
+    if {$index < 0} {
+        set index 0
+    }
+    set index [expr {min([llength $sizes] - 1, $index + min(3, int($worst_slew / 75.0)))}]
+    set target BUFx[lindex $sizes $index]_ASAP7_75t_$flavor
+    if {$target eq $master || [[ord::get_db] findMaster $target] eq "NULL"} {
+        utl::warn FLW 951 [format "clock net %s: %.1f ps at SS, %s has no larger size" \
+            [$net getName] $worst_slew $master]
+        continue
+    }
+    $driver setPlacementStatus PLACED
+    $driver swapMaster [[ord::get_db] findMaster $target]
+    incr clock_resized
+    utl::info FLW 952 [format "clock net %s: %.1f ps at SS, %s to %s" \
+        [$net getName] $worst_slew $master $target]
+}
+utl::info FLW 953 "$clock_resized clock buffers sized up"
+
+# Slew and load left over after extraction
+repair_design -slew_margin 15 -cap_margin 10
+
+# Hold and removal in shift, at both corners. The margin covers the
+# difference between the flow's extraction and the sign-off's, which read
+# up to 60 ps apart on these paths in the first routed database.
+repair_timing -hold -hold_margin 25 -verbose
+
+detailed_placement
+foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# Nets that are new, whose pins changed, or that reach a cell that was
+# added, resized or moved, are routed again
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILLER* $name] || [string match TAP* $name]} continue
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [footprint $inst]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} continue
+    if {![dict exists $nets_before $name] ||
+        [dict get $nets_before $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+        dict set touched $name 1
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+utl::info FLW 954 "[expr {[llength [$block getInsts]] - $instances_before}] cells added, $rerouted nets to route again"
+
+global_route -end_incremental
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+
+estimate_parasitics -global_routing
+report_slack after
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
