@@ -5,49 +5,183 @@
 # ============================================================================
 
 # With --bad the same bench runs on an unsynchronized mux, and the script
-# passes only if the checks catch it.
+# passes only if the checks catch it. With --netlist the bench runs on the
+# clock switch cut from a routed netlist, with SDF of one corner. There --bad
+# feeds each enable flop from its first select stage (handshake), or leaves
+# the gate delays out of the SDF (sdf).
 
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/switch"
+here="$root/tests/switch"
 mode=good
 seed=1
+netlist_dir=""
+corner=SS
+
+usage() {
+    echo "usage: $0 [--bad] [--seed=N]" >&2
+    echo "       $0 --netlist[=DIR] [--corner=SS|FF] [--bad[=handshake|sdf]] [--seed=N]" >&2
+    exit 2
+}
 
 for argument in "$@"; do
     case "$argument" in
-        --bad)    mode=bad ;;
-        --seed=*) seed=${argument#--seed=} ;;
-        *)        echo "usage: $0 [--bad] [--seed=N]" >&2; exit 2 ;;
+        --bad)       mode=bad ;;
+        --bad=*)     mode=bad; fault=${argument#--bad=} ;;
+        --seed=*)    seed=${argument#--seed=} ;;
+        --netlist)   netlist_dir="$root/build/flow/results" ;;
+        --netlist=*) netlist_dir=${argument#--netlist=} ;;
+        --corner=*)  corner=${argument#--corner=} ;;
+        *)           usage ;;
     esac
 done
 
-if [ "$mode" = bad ]; then
-    switch_source="$root/tests/switch/naive_switch.v"
-else
-    switch_source="$root/rtl/clock_switch.v"
+# ----------------------------------------------------------------------------
+# RTL
+# ----------------------------------------------------------------------------
+
+if [ -z "$netlist_dir" ]; then
+    [ -n "${fault:-}" ] && usage
+    build="$root/build/switch"
+
+    if [ "$mode" = bad ]; then
+        switch_source="$here/naive_switch.v"
+    else
+        switch_source="$root/rtl/clock_switch.v"
+    fi
+
+    mkdir -p "$build"
+
+    iverilog -g2012 -o "$build/switch_$mode.vvp" -s switch_tb \
+        "$here/switch_tb.v" \
+        "$root/rtl/clock_pipe.v" \
+        "$switch_source" \
+        "$root/rtl/clock_mux2.v" \
+        "$root/rtl/clock_gate.v" \
+        "$root/rtl/reset_sync.v" \
+        "$root/tb/cells/kit_cells.v" || exit 1
+
+    vvp -n "$build/switch_$mode.vvp" "+seed=$seed" | tee "$build/switch_$mode.log"
+
+    if [ "$mode" = bad ]; then
+        if grep -q "^SWITCH FAIL" "$build/switch_$mode.log"; then
+            echo "naive mux caught"
+            exit 0
+        fi
+        echo "naive mux not caught"
+        exit 1
+    fi
+
+    grep -q "^SWITCH PASS" "$build/switch_$mode.log"
+    exit
 fi
 
-mkdir -p "$build"
+# ----------------------------------------------------------------------------
+# Netlist: inputs
+# ----------------------------------------------------------------------------
 
-iverilog -g2012 -o "$build/switch_$mode.vvp" -s switch_tb \
-    "$root/tests/switch/switch_tb.v" \
-    "$root/rtl/clock_pipe.v" \
-    "$switch_source" \
-    "$root/rtl/clock_mux2.v" \
-    "$root/rtl/clock_gate.v" \
-    "$root/rtl/reset_sync.v" \
-    "$root/tb/cells/kit_cells.v" || exit 1
+case "$corner" in
+    SS|FF) ;;
+    *)     usage ;;
+esac
+fault=${fault:-handshake}
+case "$fault" in
+    handshake|sdf) ;;
+    *)             usage ;;
+esac
 
-vvp -n "$build/switch_$mode.vvp" "+seed=$seed" | tee "$build/switch_$mode.log"
+netlist_dir=$(cd "$netlist_dir" 2>/dev/null && pwd) || {
+    echo "SWITCH FAIL no netlist directory"
+    exit 1
+}
+for file in 6_final.odb 6_final.v 6_final.spef; do
+    if [ ! -f "$netlist_dir/$file" ]; then
+        echo "SWITCH FAIL no $netlist_dir/$file"
+        exit 1
+    fi
+done
+
+# One folder per flow run: build/flow/results gives build/switch-netlist/flow
+run_name=$(basename "$(dirname "$netlist_dir")")
+build="$root/build/switch-netlist/$run_name/$corner"
+work="$build/$mode"
+[ "$mode" = bad ] && work="$build/bad-$fault"
+mkdir -p "$work"
+echo "netlist $netlist_dir, corner $corner"
+
+# ----------------------------------------------------------------------------
+# SDF of the whole block
+# ----------------------------------------------------------------------------
+
+# Written again only when the database, the constraints or the script change
+sdf="$build/dpu.sdf"
+fresh=1
+for input in "$netlist_dir/6_final.odb" "$netlist_dir/6_final.spef" \
+             "$root/constraints/high.sdc" "$root/scripts/write_sdf.tcl"; do
+    [ "$sdf" -nt "$input" ] || fresh=0
+done
+if [ "$fresh" -eq 0 ]; then
+    rm -f "$sdf"
+    (cd "$root" && DPU_RESULTS="$netlist_dir" DPU_CORNER="$corner" DPU_SDF="$sdf" \
+        openroad -no_init -exit scripts/write_sdf.tcl) >"$build/write_sdf.log" 2>&1
+    if [ ! -s "$sdf" ]; then
+        grep -v "STA-1212" "$build/write_sdf.log" | tail -20
+        echo "SWITCH FAIL SDF not written"
+        exit 1
+    fi
+fi
+
+# ----------------------------------------------------------------------------
+# Cut, models and SDF of the switch
+# ----------------------------------------------------------------------------
+
+bad_arguments=""
+[ "$mode" = bad ] && bad_arguments="--bad $fault"
+python3 "$here/extract_switch.py" --netlist "$netlist_dir/6_final.v" --sdf "$sdf" \
+    --corner "$corner" --lib-dir "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM" \
+    --sequential-models "$root/tb/cells/timing_cells.v" --out "$work" $bad_arguments \
+    | tee "$work/extract.log"
+grep -q "^EXTRACT PASS" "$work/extract.log" || {
+    echo "SWITCH FAIL netlist cut"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+iverilog -g2012 -gspecify -ginterconnect -I "$work" -o "$work/switch.vvp" -s switch_netlist_tb \
+    "$here/switch_netlist_tb.v" \
+    "$here/node_check.v" \
+    "$work/switch_netlist.v" \
+    "$work/cells.v" || exit 1
+
+(cd "$work" && vvp -n switch.vvp -sdf-verbose "+seed=$seed") >"$work/sim.log" 2>&1
+grep -v "^SDF INFO" "$work/sim.log" | tee "$work/switch.log"
+
+# Every INTERCONNECT entry must reach a port, and nothing may be refused
+expected=$(grep -c "(INTERCONNECT " "$work/switch.sdf")
+annotated=$(grep -c "Created a vpiInterModPath" "$work/sim.log")
+refused=$(grep -c "^SDF ERROR\|^SDF WARNING" "$work/sim.log")
+echo "sdf     $annotated of $expected interconnects annotated, $refused entries refused"
+sdf_status=0
+if [ "$annotated" -ne "$expected" ] || [ "$refused" -ne 0 ]; then
+    echo "SWITCH FAIL SDF annotation incomplete"
+    sdf_status=1
+fi
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
 
 if [ "$mode" = bad ]; then
-    if grep -q "^SWITCH FAIL" "$build/switch_$mode.log"; then
-        echo "naive mux caught"
+    if [ "$sdf_status" -eq 0 ] && grep -q "^SWITCH FAIL" "$work/switch.log"; then
+        echo "broken netlist ($fault) caught"
         exit 0
     fi
-    echo "naive mux not caught"
+    echo "broken netlist ($fault) not caught"
     exit 1
 fi
 
-grep -q "^SWITCH PASS" "$build/switch_$mode.log"
+[ "$sdf_status" -eq 0 ] && grep -q "^SWITCH PASS" "$work/switch.log"
