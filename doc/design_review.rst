@@ -139,7 +139,8 @@ A run marked *planned* is not built yet.
      - minor
      - On the netlist pulses are compared with steady-state pulses at the
        same node.
-     - switchover simulation (RTL now, netlist *planned*)
+     - switchover simulation on the RTL and on the routed netlist with SDF
+       at SS and FF (``make switch-netlist``)
    * - DR-18
      - A switch away from a stopped source never completes.
      - minor
@@ -234,3 +235,13 @@ not fixed, and each is kept here with its reason.
      - minor
      - No port shows them; the mutation bars are met.
      - sign-off mutants
+   * - The netlist switchover simulation does not stress the
+       synchronizers: Icarus ignores timing checks, so every flop samples
+       ideally, and OpenSTA writes the reset-to-output arcs of the switch
+       flops as zero delay, so reset asserts 72 to 83 ps early in the
+       simulation.
+     - minor
+     - The synchronizers' metastability is a property of the two-flop
+       structure, which the crossings check covers; no check of the
+       simulation depends on the reset delay.
+     - netlist switchover simulation

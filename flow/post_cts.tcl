@@ -248,15 +248,24 @@ dict for {root count} $stages {
     set stage_delay [expr {([dict get $first $root] - [dict get $before $root]) / $count}]
     delay_chain $root [expr {int(round(($latest - [dict get $before $root]) / $stage_delay))}]
 }
-# The delay cells are new dont_touch instances, which global_connect passes
-# over: tie their supply pins to the grid nets here
+# The delay cells are tied to the grid here, because they come after the
+# last global_connect. They are left free of dont_touch: the resizer stops
+# with RSZ-3006 where it must buffer a net in front of a dont_touch load.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {![string match scan_delay_* [$inst getName]]} continue
     $inst setDoNotTouch 0
     [$inst findITerm VDD] connect [$block findNet VDD]
     [$inst findITerm VSS] connect [$block findNet VSS]
-    $inst setDoNotTouch 1
+}
+
+# The scan_clk port buffer drives the wire to all three roots' chains and
+# muxes; at BUFx2 the first routed database had 275 ps of slew on it at SS.
+foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+    }
 }
 
 dict for {root arrival} [shift_arrivals] {
