@@ -7,6 +7,8 @@ source /opt/signoff/sdc.tcl
 
 set build     [expr {[info exists ::env(DPU_BUILD)] ? $::env(DPU_BUILD) : "build/flow"}]
 set mode      [expr {[info exists ::env(DPU_MODE)] ? $::env(DPU_MODE) : "high"}]
+set routed    $build/results/6_final.odb
+set extracted $build/results/6_final.spef
 set built     $build/results/4_cts.odb
 set trial     $build/clock_trial.odb
 set placed    $build/results/3_place.odb
@@ -35,7 +37,10 @@ foreach {corner tag} {slow SS fast FF} {
 # Tree
 # ----------------------------------------------------------------------------
 
-set measured [expr {[file exists $built] ? $built : [file exists $trial] ? $trial : $placed}]
+# The routed database with its extraction when there is one, else the tree
+# stage's with placement estimates
+set measured [expr {[file exists $routed] ? $routed : [file exists $built] ? $built :
+                    [file exists $trial] ? $trial : $placed}]
 read_db $measured
 
 # Clock wires are estimated on M5, whose resistance the platform's default
@@ -60,7 +65,12 @@ if {$measured eq $placed} {
 }
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$measured eq $routed} {
+    read_spef $extracted
+} else {
+    estimate_parasitics -placement
+}
+utl::info FLW 911 "measured on $measured"
 
 # ----------------------------------------------------------------------------
 # Insertion and skew
