@@ -83,12 +83,14 @@ check-slvt:
 # Sign-off and hand-off views
 # ----------------------------------------------------------------------------
 
-# Shift-mode hold, clock leaf slew and late slew on the routed database
+# Shift-mode hold, clock leaf slew and late slew on the routed database.
+# Sign-off reads the final stage's database (6_pre_eco) until this stage
+# routes clean.
 eco:
 	$(FLOW) eco
 
 # Every check runs; the target fails at the end if any of them failed
-signoff: eco
+signoff: final
 	status=0; \
 	for check in switch switch-netlist xcheck scan check-floorplan check-clocks check-slvt; do \
 	    $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; \
@@ -97,7 +99,7 @@ signoff: eco
 	exit $$status
 
 # GDS, LEF, Liberty (SS and FF), netlist, SPEF and the SDC of each mode
-views: eco
+views: final
 	DPU_CORNER=SS openroad -exit -no_init scripts/views.tcl
 	DPU_CORNER=FF openroad -exit -no_init scripts/views.tcl
 

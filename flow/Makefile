@@ -95,7 +95,8 @@ route: cts
 final: route
 	$(call run_stage,final,$(FINAL_INPUTS),route,$(ORFS) clean_finish do-finish do-gds && \
 	    cp $(BUILD)/results/6_final.odb $(BUILD)/results/6_pre_eco.odb && \
-	    cp $(BUILD)/results/6_final.spef $(BUILD)/results/6_pre_eco.spef)
+	    cp $(BUILD)/results/6_final.spef $(BUILD)/results/6_pre_eco.spef && \
+	    cp $(BUILD)/results/6_final.gds $(BUILD)/results/6_pre_eco.gds)
 
 # The ECO edits the final database (kept as 6_pre_eco.odb, so that the stage
 # can run again) and writes it as 6_1_fill.odb, from which

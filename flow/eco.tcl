@@ -35,6 +35,7 @@ read_sdc $::env(RESULTS_DIR)/eco_scan_shift.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc worst {corner delay} {
@@ -157,19 +158,58 @@ check_placement -verbose
 
 # Nets that are new, whose pins changed, or that reach a cell that was
 # added, resized or moved, are routed again
+proc signal_nets {inst} {
+    set names {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
 set touched {}
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match FILLER* $name] || [string match TAP* $name]} continue
     if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [footprint $inst]} {
-        foreach iterm [$inst getITerms] {
+        lappend changed $inst
+        foreach net [signal_nets $inst] {
+            dict set touched $net 1
+        }
+    }
+}
+
+# The router stops with DRT-1231 on a pin beside a new cell whose net it did
+# not route again (a scan enable in the trial on R6). The signal nets of the
+# cells that abut a changed one in its row are routed again too; clock nets
+# keep their wires.
+set rows {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {round(1.0 * $dbu)}]
+set neighbours 0
+foreach inst $changed {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry x_min x_max other
+        if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach || $other eq $inst} continue
+        foreach iterm [$other getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+            if {![dict exists $touched [$net getName]]} {
                 dict set touched [$net getName] 1
+                incr neighbours
             }
         }
     }
 }
+utl::info FLW 955 "$neighbours nets of abutting cells to route again"
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net isSpecial]} continue
@@ -194,8 +234,41 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+# Should the router still stop on a pin without access, every signal net of
+# the pin's cell loses its wires and the router runs again, at most twice.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+                     -droute_end_iter 64 -verbose 1} message]} {
+        break
+    }
+    set log [open $::env(LOG_DIR)/6_0_eco.log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {$attempt > 2 || ![llength $pins]} {
+        error "detailed_route: $message"
+    }
+    foreach {- pin} $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "detailed_route: no instance for pin $pin"
+        }
+        foreach name [signal_nets $inst] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        utl::warn FLW 956 "attempt $attempt: $pin had no access point, its cell's nets are routed again"
+    }
+}
+
+# A stage that leaves router violations writes no database
+set report [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+set violations [regexp -all {violation type:} [read $report]]
+close $report
+if {$violations} {
+    utl::error FLW 957 "detailed_route left $violations violations (reports/6_0_eco_drc.rpt)"
+}
 
 estimate_parasitics -global_routing
 report_slack after

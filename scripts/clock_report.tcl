@@ -9,6 +9,7 @@ set build     [expr {[info exists ::env(DPU_BUILD)] ? $::env(DPU_BUILD) : "build
 set mode      [expr {[info exists ::env(DPU_MODE)] ? $::env(DPU_MODE) : "high"}]
 set routed    $build/results/6_final.odb
 set extracted $build/results/6_final.spef
+set global    $build/results/5_1_grt.odb
 set built     $build/results/4_cts.odb
 set trial     $build/clock_trial.odb
 set placed    $build/results/3_place.odb
@@ -37,10 +38,10 @@ foreach {corner tag} {slow SS fast FF} {
 # Tree
 # ----------------------------------------------------------------------------
 
-# The routed database with its extraction when there is one, else the tree
-# stage's with placement estimates
-set measured [expr {[file exists $routed] ? $routed : [file exists $built] ? $built :
-                    [file exists $trial] ? $trial : $placed}]
+# The routed database with its extraction when there is one, else the global
+# route's or the tree stage's with estimates
+set measured [expr {[file exists $routed] ? $routed : [file exists $global] ? $global :
+                    [file exists $built] ? $built : [file exists $trial] ? $trial : $placed}]
 read_db $measured
 
 # Clock wires are estimated on M5, whose resistance the platform's default
@@ -67,6 +68,8 @@ if {$measured eq $placed} {
 set_propagated_clock [all_clocks]
 if {$measured eq $routed} {
     read_spef $extracted
+} elseif {$measured eq $global} {
+    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }

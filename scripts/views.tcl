@@ -28,7 +28,24 @@ foreach macro {fakeram7_256x32 fakeregfile_64x64 fakeram_32x46} {
 
 read_db build/flow/results/6_final.odb
 read_spef build/flow/results/6_final.spef
-read_sdc constraints/high.sdc
+
+# The timing model counts a port's driving cell into every arc through it,
+# which would make the block look slower and its hold better than it is at
+# the top. It is written from the constraints without the driving cell, with
+# the built tree's latencies.
+set source [open constraints/high.sdc]
+set text [read $source]
+close $source
+set stripped [regsub -all -line {^set_driving_cell .*$} $text {}]
+if {$stripped eq $text} {
+    utl::error FLW 970 "constraints/high.sdc has no set_driving_cell line to leave out"
+}
+set views_sdc $out/views_high_$corner.sdc
+set file [open $views_sdc w]
+puts $file $stripped
+close $file
+set ::clock_tree_built 1
+read_sdc $views_sdc
 
 # ----------------------------------------------------------------------------
 # Views

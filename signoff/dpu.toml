@@ -8,7 +8,7 @@ design  = "design.json"
 patience = 4
 
 [vars]
-stage = "6_final"
+stage = "6_pre_eco"                   # the final stage's database; 6_final is the eco stage's
 
 # ----------------------------------------------------------------------------
 # Views
@@ -17,7 +17,7 @@ stage = "6_final"
 [files]
 synth = "build/flow/results/1_2_yosys.v"
 odb   = "build/flow/results/$stage.odb"
-gds   = "build/flow/results/6_final.gds"
+gds   = "build/flow/results/$stage.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
