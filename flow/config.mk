@@ -96,12 +96,13 @@ export CAP_MARGIN          = 10
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-# SLVT buffers carry the long tree from the PLL corner; clock gates keep
-# their levels balanced against ungated branches.
+# The unit trees are built of the two strongest SLVT buffers: with BUFx8 in
+# the list, the builder put it on the middle levels at 45 ps a stage. The
+# pipe_clk levels above the unit gates are replaced by a trunk in post_cts.tcl.
 export PRE_CTS_TCL         = $(FLOW_DIR)/pre_cts.tcl
 export CTS_ARGS            = -sink_clustering_enable -repair_clock_nets -balance_levels \
-                             -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
-                             -root_buf BUFx12f_ASAP7_75t_SL
+                             -buf_list {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+                             -root_buf BUFx16f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN   = 10

@@ -14,6 +14,10 @@ proc is_buffer {inst} {
     return [string match BUF* [[$inst getMaster] getName]]
 }
 
+proc is_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
 # The tree builder counts the switch's flops and gates as sinks of pll_a and
 # pll_b, and delays them by the whole pipe tree to balance them against it.
 # Their enable then reaches the gates half a tree late. The ports drive the
@@ -53,6 +57,46 @@ proc unbuffer_port {port} {
 unbuffer_port pll_a
 unbuffer_port pll_b
 
+# The switch's gate is the only load of each PLL port on the clock's way:
+# the port's synchronizer flops hang on a buffer of their own, so that the
+# port drives its long wire with the gate's pin alone. Dummy loads go.
+proc isolate_port {port} {
+    set block [ord::get_db_block]
+    set net   [[$block findBTerm $port] getNet]
+    set others {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_gate $inst]} continue
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+            odb::dbInst_destroy $inst
+            continue
+        }
+        lappend others $iterm
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {![llength $others]} return
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] clkbuf_port_$port]
+    set local  [odb::dbNet_create $block clknet_port_$port]
+    $local setSigType CLOCK
+    $buffer setLocation [expr {$sum_x / [llength $others]}] [expr {$sum_y / [llength $others]}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $local
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $local
+    utl::info FLW 947 "$port: [llength $others] switch pins on a buffer of their own"
+}
+
+isolate_port pll_a
+isolate_port pll_b
+
 # ----------------------------------------------------------------------------
 # Root drivers
 # ----------------------------------------------------------------------------
@@ -77,9 +121,209 @@ proc buffer_root {mux} {
     [$buffer findITerm Y] connect $tree
 }
 
-buffer_root u_clk_pipe/u_scan_mux/u_mux
 buffer_root u_clk_fabric/u_scan_mux/u_mux
 buffer_root u_clk_apb/u_scan_mux/u_mux
+
+# ----------------------------------------------------------------------------
+# Pipe clock trunk
+# ----------------------------------------------------------------------------
+
+# The tree builder joins the unit gates by an H-tree from the centre of their
+# spread, so that a gate next to the PLL corner is reached over the middle of
+# the die, and it pads the small units to the large ones. Its buffers above
+# the gates are replaced by a trunk that runs from the root straight to
+# each gate, and the branches are matched by delay afterwards.
+proc output_net {inst} {
+    return [[$inst findITerm Y] getNet]
+}
+
+# Buffers from which a unit gate is reached through buffers only
+proc gate_feeders {net} {
+    set found 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_gate $inst]} {
+            set found 1
+        } elseif {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+            if {[gate_feeders [output_net $inst]]} {
+                dict set ::trunk_old $inst 1
+                set found 1
+            }
+        }
+    }
+    return $found
+}
+
+# The tree builder delays the ungated registers by a chain of buffers to
+# match them to the old top level; the chain goes with it.
+proc strip_chain {iterm} {
+    while {1} {
+        set inst [$iterm getInst]
+        if {![is_buffer $inst] || [output_net $inst] eq "NULL"} { return $iterm }
+        set loads {}
+        foreach load [[output_net $inst] getITerms] {
+            if {![$load isOutputSignal]} { lappend loads $load }
+        }
+        if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} { return $iterm }
+        dict set ::trunk_old $inst 1
+        set iterm [lindex $loads 0]
+    }
+}
+
+set mux       [$block findInst u_clk_pipe/u_scan_mux/u_mux]
+set root_net  [[$mux findITerm Y] getNet]
+set ::trunk_old {}
+gate_feeders $root_net
+
+# Loads of the old top level: gates, the ungated registers' tree and idle
+# dummy loads
+set gate_pins {}
+set ungated   {}
+foreach net [concat [list $root_net] [lmap inst [dict keys $::trunk_old] {output_net $inst}]] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $::trunk_old $inst]} continue
+        if {[is_gate $inst]} {
+            lappend gate_pins $iterm
+        } elseif {[is_buffer $inst] && ([output_net $inst] eq "NULL" || [llength [[output_net $inst] getITerms]] < 2)} {
+            dict set ::trunk_old $inst 1
+        } else {
+            lappend ungated [strip_chain $iterm]
+        }
+    }
+}
+foreach iterm [concat $gate_pins $ungated] {
+    $iterm disconnect
+}
+foreach inst [dict keys $::trunk_old] {
+    set net [output_net $inst]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+    }
+}
+utl::info FLW 944 "pipe trunk: [dict size $::trunk_old] tree buffers removed, [llength $gate_pins] gates, [llength $ungated] ungated loads"
+
+# Targets in microns: each gate, and the centroid of the ungated loads
+proc iterm_xy {iterm} {
+    set box [[$iterm getInst] getBBox]
+    set dbu [[ord::get_db_block] getDefUnits]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+set targets {}
+foreach iterm $gate_pins {
+    lappend targets [list {*}[iterm_xy $iterm] [list $iterm]]
+}
+if {[llength $ungated]} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $ungated {
+        lassign [iterm_xy $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    lappend targets [list [expr {$sum_x / [llength $ungated]}] [expr {$sum_y / [llength $ungated]}] $ungated]
+}
+
+# Trunk nodes: x, y, parent, length from the root. Each target is joined to
+# the node nearest to it that lies on a shortest path from the root, by an
+# L-shaped branch.
+set trunk_step  60.0
+set trunk_slack 8.0
+lassign [$mux getLocation] mux_x mux_y
+set root_x [expr {$mux_x / double($dbu)}]
+set root_y [expr {$mux_y / double($dbu)}]
+set nodes [list [list $root_x $root_y -1 0.0]]
+set node_loads [dict create 0 {}]
+
+proc distance {x0 y0 x1 y1} {
+    return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+set order {}
+foreach target $targets {
+    lassign $target x y
+    lappend order [list [distance $root_x $root_y $x $y] $target]
+}
+foreach entry [lsort -real -decreasing -index 0 $order] {
+    lassign [lindex $entry 1] x y loads
+    set direct [lindex $entry 0]
+    set best 0
+    set best_distance [distance $root_x $root_y $x $y]
+    set index 0
+    foreach node $nodes {
+        lassign $node nx ny parent length
+        set rest [distance $nx $ny $x $y]
+        if {$length + $rest <= $direct + $trunk_slack && $rest < $best_distance} {
+            set best $index
+            set best_distance $rest
+        }
+        incr index
+    }
+    lassign [lindex $nodes $best] px py parent length
+    # Along the longer leg first, a buffer every trunk_step microns; the last
+    # buffer drives the tap's pins
+    if {abs($x - $px) >= abs($y - $py)} {
+        lassign [list $x $py] cx cy
+    } else {
+        lassign [list $px $y] cx cy
+    }
+    set total [distance $px $py $x $y]
+    set first [distance $px $py $cx $cy]
+    set steps [expr {max(1, int(ceil($total / $trunk_step)))}]
+    set from  $best
+    for {set i 1} {$i < $steps} {incr i} {
+        set along [expr {$i * $total / double($steps)}]
+        if {$along <= $first} {
+            set fraction [expr {$along / $first}]
+            set nx [expr {$px + ($cx - $px) * $fraction}]
+            set ny [expr {$py + ($cy - $py) * $fraction}]
+        } else {
+            set fraction [expr {($along - $first) / ($total - $first)}]
+            set nx [expr {$cx + ($x - $cx) * $fraction}]
+            set ny [expr {$cy + ($y - $cy) * $fraction}]
+        }
+        lappend nodes [list $nx $ny $from [expr {$length + $along}]]
+        set from [expr {[llength $nodes] - 1}]
+        dict set node_loads $from {}
+    }
+    dict lappend node_loads $from {*}$loads
+}
+
+# One buffer a node; the root node's buffer sits beside the mux
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set root_master  [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set trunk_rule [$root_net getNonDefaultRule]
+set node_nets {}
+set index 0
+foreach node $nodes {
+    lassign $node x y parent length
+    set master [expr {$index == 0 ? $root_master : $trunk_master}]
+    set buffer [odb::dbInst_create $block $master clkbuf_trunk_$index]
+    set net    [odb::dbNet_create $block clknet_trunk_$index]
+    $net setSigType CLOCK
+    if {$trunk_rule ne "NULL"} {
+        $net setNonDefaultRule $trunk_rule
+    }
+    $buffer setLocation [expr {round($x / 0.054) * round(0.054 * $dbu)}] \
+                        [expr {round($y / 0.27) * round(0.27 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    if {$index == 0} {
+        [$buffer findITerm A] connect $root_net
+    } else {
+        [$buffer findITerm A] connect [lindex $node_nets $parent]
+    }
+    foreach iterm [dict get $node_loads $index] {
+        $iterm connect $net
+    }
+    lappend node_nets $net
+    incr index
+}
+utl::info FLW 945 "pipe trunk: [llength $nodes] buffers to [llength $targets] taps"
 
 # ----------------------------------------------------------------------------
 # Macro clock pins
@@ -169,6 +413,86 @@ set ::clock_tree_built 1
 read_sdc $::env(DPU_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Pipe branch matching
+# ----------------------------------------------------------------------------
+
+# The trunk reaches the units at different times and their trees differ in
+# depth. Branches whose latest register is early get delay buffers at their
+# tap, until each ends within branch_window of the latest.
+proc trunk_branch {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        if {[string match clknet_trunk_* [$net getName]]} { return $iterm }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set iterm [$driver findITerm [expr {[is_gate $driver] ? "CLK" : "A"}]]
+        if {$iterm eq "NULL"} { return "" }
+    }
+}
+
+proc branch_latencies {} {
+    set found {}
+    set latencies [::clock_arrival::latencies {}]
+    if {![dict exists $latencies pipe_clk]} { return {} }
+    dict for {pin corners} [dict get $latencies pipe_clk] {
+        if {![dict exists $corners slow]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[string match u_clk_pipe/u_switch/* [[$iterm getInst] getName]]} continue
+        set branch [trunk_branch $iterm]
+        if {$branch eq ""} continue
+        dict lappend found $branch [expr {[dict get $corners slow] * 1e12}]
+    }
+    return $found
+}
+
+proc delay_branch {iterm stages index} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+    set net    [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    $iterm disconnect
+    for {set i 0} {$i < $stages} {incr i} {
+        set buffer [odb::dbInst_create $block $master clkbuf_match_${index}_$i]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block clknet_match_${index}_$i]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+    }
+    $iterm connect $net
+}
+
+set branch_window 30.0
+set stage_delay   24.0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set branches [branch_latencies]
+    set latest 0.0
+    dict for {branch times} $branches {
+        set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
+    }
+    set added 0
+    dict for {branch times} $branches {
+        set last  [tcl::mathfunc::max {*}$times]
+        set first [tcl::mathfunc::min {*}$times]
+        set stages 0
+        if {$last <= $latest - $branch_window} {
+            set stages [expr {int(floor(($latest - $branch_window / 2.0 - $last) / $stage_delay))}]
+        }
+        utl::info FLW 946 [format "match %d: %-40s %4d sinks %3.0f to %3.0f ps, %d stages" $round \
+            [[$branch getInst] getName] [llength $times] $first $last $stages]
+        if {$stages < 1} continue
+        delay_branch $branch $stages ${round}_[incr added]
+    }
+    if {!$added} break
+}
 
 # ----------------------------------------------------------------------------
 # Scan clock matching
