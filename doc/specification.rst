@@ -461,10 +461,10 @@ separate because each unit works on a different stripe at a time.
 
 The outline is derived by the flow from the synthesized area at 52% starting
 utilization, counted as standard cell and macro area over the core area less
-the PLL keep-out with its halo. The first synthesis gave 12,060 um2 of
-standard cells and 5,988 um2 of macros, and so a core of 191.70 x 191.16 um
-(aspect 1.003) in a die of 196.02 x 195.48 um. The outline is fixed at RTL
-freeze.
+the PLL keep-out with its halo. The frozen RTL's synthesis gives 12,612 um2
+of standard cells and 5,637 um2 of macros, and so a core of 191.70 x 191.70 um
+(aspect 1.000) in a die of 196.02 x 196.02 um. This is the outline fixed at
+RTL freeze (section 13).
 
 ============================ ==================================================
 Region                       Contents
@@ -484,6 +484,35 @@ pll_a enters at the keep-out's west side and pll_b at its north side. AXI
 ports and fclk are on the north edge; APB, irq, pclk, the resets and DFT on
 the west edge. Signals use M1 to M7; M8 and M9 carry the grid.
 
+9.1 Power grid
+--------------
+
+The grid is fed at the bump sites assumed for integration: one VDD and one
+VSS bump every 50 um in each direction, on the M9 straps of their nets, with
+no bump over the PLL keep-out. Static drop must stay within 2% of the supply
+on each rail with the SRAMs charged 1.5 mW (256 x 32), 1.0 mW (64 x 64) and
+0.5 mW (32 x 46). The straps are listed below.
+
+====== ========== =========== ============ ==========================================
+Layer  Direction  Width (um)  Pitch (um)   Role
+====== ========== =========== ============ ==========================================
+M1, M2 horizontal 0.018       0.54         rails on every row
+M5     vertical   0.12        5.4          core; 2.16 um pitch over the macros
+M6     horizontal 0.288       5.4          core and macros
+M7     vertical   0.544       12.5         bridge between M6 and M8
+M8     horizontal 1.6         6.25         mesh
+M9     vertical   1.6         6.25         mesh and bump landing
+====== ========== =========== ============ ==========================================
+
+The pitch is that of one strap pair. The first routed database had one pair
+every 25 um on M7 to M9 and dropped 14.1% on VDD at the sign-off's analysis,
+most of it spread over the upper mesh. M8 and M9 carry no signals, so they
+now cover half of their layer, and M7 reaches every M6 strap within 6.25 um.
+scripts/ir_estimate.tcl compares grids with the block's power spread by area;
+on the first routed database it gave 11.5% for the old grid and 1.24% (VDD)
+and 1.41% (VSS) for the new one. The sign-off's ir check with the workload's
+power per instance is the judge.
+
 10 Clock tree
 =============
 
@@ -494,9 +523,13 @@ the fclk pin, over every register and macro clock pin, and must stay within
 350 ps with 80 ps of skew at SS and FF in high and low mode. A stock tree on
 the first floorplan measured 579 ps of pipe_clk insertion at SS. With the
 roots fixed where the clocks enter, SLVT gates and muxes and clock wires on
-M5 the tree of run R5 measures 413 ps and 67 ps of skew at SS (299 ps at FF),
-and fclk 265 ps, so pipe_clk still needs the planned spine of buffers on M7
-to one tap per region with the unit clock gates at the taps. Macro clock pins are balanced with the flops around
+M5, the routed database of R7 measures 414 ps and 84 ps of skew at SS (291
+ps at FF), and fclk 252 ps. The tree builder joins the unit clock gates by an
+H-tree from the centre of their spread and pads the small units, so the
+flow replaces its levels above the gates by a trunk of SLVT buffers that
+runs from the root straight to each gate, with the branches matched by delay
+(run R8: 347 ps and 56 ps at global route, against 447 ps and 83 ps for R7
+there). Macro clock pins are balanced with the flops around
 them and macro-input hold is repaired with delay cells, because the macros
 need 50 ps of hold at every corner.
 
@@ -525,6 +558,45 @@ of the cells.
 
 The flow is OpenROAD-flow-scripts with the project's hooks. Synthesis runs at
 the slow corner with hierarchy kept, an empty adder map, no ABC and the LVT,
-RVT and SLVT libraries. The floorplan, pins, macros and grid are scripted; scan
-flops replace plain ones by an odb script after the floorplan. Each stage
-writes its database and reruns only when the content of its inputs changes.
+RVT and SLVT libraries. State registers keep their written encoding, so that
+the netlist's registers match the RTL's one for one. The floorplan, pins,
+macros and grid are scripted; scan flops replace plain ones by an odb script
+after the floorplan. Each stage writes its database and reruns only when the
+content of its inputs changes.
+
+============ ==============================================================
+Stage        Project's steps
+============ ==============================================================
+floorplan    outline from the synthesized area, pins, macros, taps, grid,
+             scan flop swap
+place        chains stitched by tree and location after global placement,
+             scan_in and scan_out buffered at their pins, scan_mode repaired
+             as a signal, repair with 15% slew and 10% load margin
+cts          roots fixed at the clock pins, SLVT clock cells, a trunk from
+             the pipe_clk root to the unit gates, macro clock pins on leaf
+             buffers of their own, scan_clk delay chains, repair at SS and FF
+route        global and detailed routing on M2 to M7, clock wires on M5 and up
+final        report, extraction and GDS
+eco          on the routed database with the scan_shift constraints: clock
+             buffers whose sinks see more than 75 ps at SS sized up, late
+             slew repaired, shift hold and removal repaired with a 25 ps
+             margin at SS and FF, then routed again; the stage fails if the
+             router leaves violations
+============ ==============================================================
+
+The flow repairs against the high-mode constraints with scan_en free. In
+shift, scan_clk runs through all three trees, so the paths between the trees,
+from scan_in and into the pipe reset synchronizer get hold and removal checks
+that only the eco stage repairs. Until that stage routes clean, the sign-off
+reads the final stage's database (6_pre_eco).
+
+13 RTL freeze
+=============
+
+The RTL is frozen at the commit that declares it in the README. From then on
+an RTL change needs a reason from a report, a review finding or a failing
+test, and the outline that the flow derives from the frozen synthesis is the
+block's outline: a die of 196.02 x 196.02 um with the core 2.16 um inside it
+(191.70 x 191.70 um, aspect 1.000). The last RTL change kept the state
+registers' encoding for the rtl check and added one row to the outline that
+the first synthesis gave (196.02 x 195.48 um).

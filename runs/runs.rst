@@ -20,4 +20,7 @@ R4    b303c9b    placement   +82.7 ideal  0      not run  not run   not run   12
 R5    b303c9b    clock tree  +43.4        0      +8.2 FF  not run   not run   +1.3% (3,390 hold buffers)
 R5    b303c9b    global rt.  +12.4        0      met      0         not run   100,872 cells
 R6    b303c9b    routed      met (h, l)   0      scan -89 0         0, DRC ok 108,603 instances, 51.2%
+R7    730d87a    global rt.  +26.4        0      +10.0 FF 0         not run   new grid, DFT port buffers
+R7    730d87a    routed      +28.2        0      scan -53 0         0, DRC ok 109,192 instances, 51.2%
+R8    57ecf6d    global rt.  +26.2        0      +9.2 FF  0         not run   pipe_clk trunk: 347 ps at GRT
 ===== ========== =========== ============ ====== ======== ========= ========= ===========================
