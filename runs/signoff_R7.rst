@@ -14,7 +14,14 @@ of commit 730d87a). It took 48 minutes and wrote runs/signoff.csv with
 longer matched a failure (gatesim, record and the DFT port buffers), and the
 sign-off fails a pending row with nothing under it. Every other miss stood
 under a pending row. The rows were brought up to date and the run was
-repeated: @SECOND@
+repeated on the same database (48 minutes)::
+
+    PASS  gatesim      24 of 24 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF OPEN dpu (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every miss of the second run stands under a pending row, and its figures
+equal the first run's.
 
 The table gives each check's verdict in the first run.
 
