@@ -104,3 +104,9 @@ min = 996.0
 [[goal]]
 figure = "bench_downscale_input_per_kcycle"    # fetched input pixels, 2x downscale
 min = 996.0
+
+# outline fixed at RTL freeze: 196.02 x 196.02 um die at 52% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 38424.0
