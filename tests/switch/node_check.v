@@ -92,7 +92,8 @@ module node_check #(
     reg      rise_from_target;
     reg      window_target [0:WINDOWS-1];
     realtime window_start [0:WINDOWS-1];
-    realtime window_min [0:WINDOWS-1];
+    realtime window_high [0:WINDOWS-1];
+    realtime window_low [0:WINDOWS-1];
     realtime steady_high [0:1];
     realtime steady_low [0:1];
     realtime high_longest [0:1];
@@ -148,7 +149,8 @@ module node_check #(
             if (windows < WINDOWS) begin
                 window_target[windows] = target;
                 window_start[windows]  = $realtime;
-                window_min[windows]    = 1.0e9;
+                window_high[windows]   = 1.0e9;
+                window_low[windows]    = 1.0e9;
                 windows                = windows + 1;
             end
         end
@@ -182,8 +184,12 @@ module node_check #(
                 report(1, node ? "rises with no source rising before it" : "falls with no source falling before it");
 
             if (phase == SWITCHING) begin
-                if (last_edge >= 0.0 && windows > 0 && width < window_min[windows-1])
-                    window_min[windows-1] = width;
+                if (last_edge >= 0.0 && windows > 0) begin
+                    if (!node && width < window_high[windows-1])
+                        window_high[windows-1] = width;
+                    if (node && width < window_low[windows-1])
+                        window_low[windows-1] = width;
+                end
 
                 // Completion: the first whole high pulse of the new source
                 if (node) begin
@@ -254,33 +260,46 @@ module node_check #(
     // Verdict on the switch windows
     // ------------------------------------------------------------------------
 
-    realtime reference;
-    realtime shortest;
+    // High pulses are held to the shorter of the two sources' steady-state
+    // high pulses, and low pulses to the shorter low pulse.
+    realtime reference_high;
+    realtime reference_low;
+    realtime shortest_high;
+    realtime shortest_low;
     integer  i;
+
+    task window_error;
+        input integer     index;
+        input [8*8-1:0]   level;
+        input real        width;
+        input real        reference;
+        begin
+            errors         = errors + 1;
+            kind_errors[0] = kind_errors[0] + 1;
+            if (kind_errors[0] <= REPORT_LIMIT)
+                $display("ERROR %m switch at %0.3f ns to pll_%s: %0s pulse %0.4f ns under the steady-state %0.4f ns",
+                         window_start[index], window_target[index] ? "b" : "a", level, width, reference);
+        end
+    endtask
 
     task finish_windows;
         begin
-            reference = steady_high[0];
-            if (steady_low[0] < reference)
-                reference = steady_low[0];
-            if (steady_high[1] < reference)
-                reference = steady_high[1];
-            if (steady_low[1] < reference)
-                reference = steady_low[1];
+            reference_high = steady_high[0] < steady_high[1] ? steady_high[0] : steady_high[1];
+            reference_low  = steady_low[0] < steady_low[1] ? steady_low[0] : steady_low[1];
             if (!calibrated[0] || !calibrated[1])
                 report(2, "steady state of a source never measured");
 
-            shortest = 1.0e9;
+            shortest_high = 1.0e9;
+            shortest_low  = 1.0e9;
             for (i = 0; i < windows; i = i + 1) begin
-                if (window_min[i] < shortest)
-                    shortest = window_min[i];
-                if (window_min[i] < reference - PULSE_TOLERANCE_NS) begin
-                    errors         = errors + 1;
-                    kind_errors[0] = kind_errors[0] + 1;
-                    if (kind_errors[0] <= REPORT_LIMIT)
-                        $display("ERROR %m switch at %0.3f ns to pll_%s: pulse %0.3f ns under the steady-state %0.3f ns",
-                                 window_start[i], window_target[i] ? "b" : "a", window_min[i], reference);
-                end
+                if (window_high[i] < shortest_high)
+                    shortest_high = window_high[i];
+                if (window_low[i] < shortest_low)
+                    shortest_low = window_low[i];
+                if (window_high[i] < reference_high - PULSE_TOLERANCE_NS)
+                    window_error(i, "high", window_high[i], reference_high);
+                if (window_low[i] < reference_low - PULSE_TOLERANCE_NS)
+                    window_error(i, "low", window_low[i], reference_low);
             end
         end
     endtask

@@ -37,13 +37,20 @@ for argument in "$@"; do
     esac
 done
 
+case "$seed" in
+    ''|*[!0-9]*) usage ;;
+esac
+
+# Outputs go under build/ unless DPU_SWITCH_BUILD names another folder
+outputs=${DPU_SWITCH_BUILD:-$root/build}
+
 # ----------------------------------------------------------------------------
 # RTL
 # ----------------------------------------------------------------------------
 
 if [ -z "$netlist_dir" ]; then
     [ -n "${fault:-}" ] && usage
-    build="$root/build/switch"
+    build="$outputs/switch"
 
     if [ "$mode" = bad ]; then
         switch_source="$here/naive_switch.v"
@@ -95,7 +102,7 @@ netlist_dir=$(cd "$netlist_dir" 2>/dev/null && pwd) || {
     echo "SWITCH FAIL no netlist directory"
     exit 1
 }
-for file in 6_final.odb 6_final.v 6_final.spef; do
+for file in 6_final.odb 6_final.spef; do
     if [ ! -f "$netlist_dir/$file" ]; then
         echo "SWITCH FAIL no $netlist_dir/$file"
         exit 1
@@ -104,15 +111,30 @@ done
 
 # One folder per flow run: build/flow/results gives build/switch-netlist/flow
 run_name=$(basename "$(dirname "$netlist_dir")")
-build="$root/build/switch-netlist/$run_name/$corner"
+build="$outputs/switch-netlist/$run_name/$corner"
 work="$build/$mode"
 [ "$mode" = bad ] && work="$build/bad-$fault"
 mkdir -p "$work"
-echo "netlist $netlist_dir, corner $corner"
+echo "netlist $netlist_dir, corner $corner, seed $seed"
 
 # ----------------------------------------------------------------------------
-# SDF of the whole block
+# Netlist and SDF of the whole block
 # ----------------------------------------------------------------------------
+
+# The netlist is written from 6_final.odb, the database that the SDF comes
+# from, so that the two always match.
+netlist="$build/dpu.v"
+if [ ! "$netlist" -nt "$netlist_dir/6_final.odb" ]; then
+    rm -f "$netlist"
+    printf 'read_db %s\nwrite_verilog %s\n' "$netlist_dir/6_final.odb" "$netlist.part" \
+        | openroad -no_init >"$build/write_netlist.log" 2>&1
+    if [ ! -s "$netlist.part" ] || grep -q "^\[ERROR" "$build/write_netlist.log"; then
+        tail -20 "$build/write_netlist.log"
+        echo "SWITCH FAIL netlist not written"
+        exit 1
+    fi
+    mv "$netlist.part" "$netlist"
+fi
 
 # Written again only when the database, the constraints or the script change
 sdf="$build/dpu.sdf"
@@ -138,7 +160,7 @@ fi
 
 bad_arguments=""
 [ "$mode" = bad ] && bad_arguments="--bad $fault"
-python3 "$here/extract_switch.py" --netlist "$netlist_dir/6_final.v" --sdf "$sdf" \
+python3 "$here/extract_switch.py" --netlist "$netlist" --sdf "$sdf" \
     --corner "$corner" --lib-dir "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM" \
     --sequential-models "$root/tb/cells/timing_cells.v" --out "$work" $bad_arguments \
     | tee "$work/extract.log"

@@ -11,14 +11,18 @@ module switch_tb;
     // Limits
     // ------------------------------------------------------------------------
 
-    localparam real MIN_PULSE_NS   = 0.5;
-    localparam real FINISH_NS      = 13.333;
-    localparam real A_HALF_NS      = 0.5;
-    localparam real B_HIGH_NS      = 0.833;
-    localparam real B_LOW_NS       = 0.834;
-    localparam real B_PERIOD_NS    = 1.667;
-    localparam real EPSILON_NS     = 0.0005;
-    localparam integer SWITCHES    = 200;
+    localparam real MIN_PULSE_NS    = 0.5;
+    localparam real FINISH_NS       = 13.333;
+    localparam real A_HALF_NS       = 0.5;
+    localparam real B_HIGH_NS       = 0.833;
+    localparam real B_LOW_NS        = 0.834;
+    localparam real B_PERIOD_NS     = 1.667;
+    localparam real EPSILON_NS      = 0.0005;
+    localparam integer A_PERIOD_PS  = 1000;
+    localparam integer B_PERIOD_PS  = 1667;
+    localparam integer STEPS        = 8;
+    localparam integer CELLS        = STEPS * STEPS;
+    localparam integer PASSES       = 4;
     localparam integer REPORT_LIMIT = 10;
 
     // ------------------------------------------------------------------------
@@ -29,13 +33,16 @@ module switch_tb;
     reg      pll_b;
     reg      run_a;
     reg      run_b;
-    real     jump_a_ns;
-    real     jump_b_ns;
+    real     shift_a_ns;
+    real     shift_b_ns;
+    real     low_a_ns;
+    real     low_b_ns;
     realtime rise_a;
     realtime fall_a;
     realtime rise_b;
     realtime fall_b;
 
+    // A shift delays every later edge of the source, taken in its next low phase
     initial begin
         pll_a  = 1'b0;
         rise_a = -1.0;
@@ -46,10 +53,11 @@ module switch_tb;
                 rise_a = $realtime;
                 pll_a  = 1'b1;
                 #(A_HALF_NS);
-                fall_a = $realtime;
-                pll_a  = 1'b0;
-                #(A_HALF_NS + jump_a_ns);
-                jump_a_ns = 0.0;
+                fall_a     = $realtime;
+                pll_a      = 1'b0;
+                low_a_ns   = A_HALF_NS + shift_a_ns;
+                shift_a_ns = 0.0;
+                #(low_a_ns);
             end else begin
                 #(A_HALF_NS);
             end
@@ -66,10 +74,11 @@ module switch_tb;
                 rise_b = $realtime;
                 pll_b  = 1'b1;
                 #(B_HIGH_NS);
-                fall_b = $realtime;
-                pll_b  = 1'b0;
-                #(B_LOW_NS + jump_b_ns);
-                jump_b_ns = 0.0;
+                fall_b     = $realtime;
+                pll_b      = 1'b0;
+                low_b_ns   = B_LOW_NS + shift_b_ns;
+                shift_b_ns = 0.0;
+                #(low_b_ns);
             end else begin
                 #(B_LOW_NS);
             end
@@ -120,11 +129,10 @@ module switch_tb;
     realtime request_time;
     reg      rise_from_target;
     realtime latency;
-    realtime max_latency_ab;
-    realtime max_latency_ba;
+    realtime max_latency [0:1];
 
-    // Error kinds: 0 pulse width, 1 source edges, 2 switch time, 3 stopped source
-    integer kind_errors [0:3];
+    // Error kinds: 0 pulse width, 1 source edges, 2 switch time, 3 stopped source, 4 phase cover
+    integer kind_errors [0:4];
 
     task report;
         input integer     kind;
@@ -143,6 +151,7 @@ module switch_tb;
         kind_errors[1] = 0;
         kind_errors[2] = 0;
         kind_errors[3] = 0;
+        kind_errors[4] = 0;
         edges          = 0;
         last_edge      = -1.0;
         min_high       = 1.0e9;
@@ -150,8 +159,8 @@ module switch_tb;
         pending        = 1'b0;
         finished       = 1'b0;
         target         = 1'b0;
-        max_latency_ab = 0.0;
-        max_latency_ba = 0.0;
+        max_latency[0] = 0.0;
+        max_latency[1] = 0.0;
     end
 
     // The first change after time zero leaves the unknown level
@@ -185,10 +194,8 @@ module switch_tb;
                 else if (rise_from_target && (target ? (fall_b == $realtime) : (fall_a == $realtime))) begin
                     finished = 1'b1;
                     latency  = $realtime - request_time;
-                    if (target && latency > max_latency_ab)
-                        max_latency_ab = latency;
-                    if (!target && latency > max_latency_ba)
-                        max_latency_ba = latency;
+                    if (latency > max_latency[target])
+                        max_latency[target] = latency;
                     if (latency > FINISH_NS + EPSILON_NS)
                         report(2, "switch finished later than 8 pll_b cycles");
                 end
@@ -204,14 +211,71 @@ module switch_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Phase of the CLKSEL change
+    // ------------------------------------------------------------------------
+
+    // Cell = new source step * STEPS + old source step, one table per target
+    integer cell_hits [0:2*CELLS-1];
+    integer order [0:CELLS-1];
+    integer switches [0:1];
+    integer covered [0:1];
+
+    function integer to_ps;
+        input real time_ns;
+        begin
+            to_ps = $rtoi(time_ns * 1000.0 + 0.5);
+        end
+    endfunction
+
+    // Random offset inside one step of a period, 1 ps clear of its ends
+    function integer offset_in_step;
+        input integer step;
+        input integer period_ps;
+        begin
+            offset_in_step = $urandom_range((step + 1) * period_ps / STEPS - 1, step * period_ps / STEPS + 1);
+        end
+    endfunction
+
+    // The cell is measured at the change, not taken from the request
+    task note_phase;
+        input source;
+        integer old_step;
+        integer new_step;
+        begin
+            old_step = to_ps($realtime - (source ? rise_a : rise_b)) * STEPS / (source ? A_PERIOD_PS : B_PERIOD_PS);
+            new_step = to_ps($realtime - (source ? rise_b : rise_a)) * STEPS / (source ? B_PERIOD_PS : A_PERIOD_PS);
+            switches[source] = switches[source] + 1;
+            if (old_step < STEPS && new_step < STEPS)
+                cell_hits[source * CELLS + new_step * STEPS + old_step] =
+                    cell_hits[source * CELLS + new_step * STEPS + old_step] + 1;
+        end
+    endtask
+
+    task shuffle_order;
+        integer j;
+        integer k;
+        integer swap;
+        begin
+            for (j = 0; j < CELLS; j = j + 1)
+                order[j] = j;
+            for (j = CELLS - 1; j > 0; j = j - 1) begin
+                k        = $urandom_range(j, 0);
+                swap     = order[j];
+                order[j] = order[k];
+                order[k] = swap;
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
     integer seed;
     integer i;
+    integer pass;
     integer edges_before;
-    integer switches_ab;
-    integer switches_ba;
+    integer order_ab [0:CELLS-1];
 
     task random_wait;
         input integer low_ps;
@@ -221,21 +285,51 @@ module switch_tb;
         end
     endtask
 
-    // Request a switch and wait until it finishes or clearly cannot
-    task switch_to;
+    task start_request;
         input source;
         begin
-            if (source)
-                jump_b_ns = $urandom_range(1666, 0) / 1000.0;
-            else
-                jump_a_ns = $urandom_range(999, 0) / 1000.0;
-            random_wait(2000, 12000);
             pending          = 1'b1;
             finished         = 1'b0;
             target           = source;
             rise_from_target = 1'b0;
             request_time     = $realtime;
-            clksel           = source;
+        end
+    endtask
+
+    // Request a switch in one phase cell and wait until it finishes or clearly
+    // cannot. The new source is shifted so that its last rise falls the chosen
+    // offset before the change. The shift takes effect within three of its
+    // periods, so the change is placed at least four of them after the shift.
+    task switch_to;
+        input         source;
+        input integer chosen;
+        integer old_period_ps;
+        integer new_period_ps;
+        integer old_offset_ps;
+        integer new_offset_ps;
+        integer request_ps;
+        integer shift_ps;
+        begin
+            old_period_ps = source ? A_PERIOD_PS : B_PERIOD_PS;
+            new_period_ps = source ? B_PERIOD_PS : A_PERIOD_PS;
+            old_offset_ps = offset_in_step(chosen % STEPS, old_period_ps);
+            new_offset_ps = offset_in_step(chosen / STEPS, new_period_ps);
+
+            if (source)
+                @(posedge pll_a);
+            else
+                @(posedge pll_b);
+            request_ps = to_ps($realtime) + (source ? 7 : 3) * old_period_ps + old_offset_ps;
+            shift_ps   = (request_ps - new_offset_ps - to_ps(source ? rise_b : rise_a)) % new_period_ps;
+            if (source)
+                shift_b_ns = shift_ps / 1000.0;
+            else
+                shift_a_ns = shift_ps / 1000.0;
+            #((request_ps - to_ps($realtime)) / 1000.0);
+
+            note_phase(source);
+            start_request(source);
+            clksel = source;
             #(FINISH_NS + 2.0 * B_PERIOD_NS);
             if (!finished)
                 report(2, "switch did not finish");
@@ -245,11 +339,14 @@ module switch_tb;
     initial begin
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        $display("seed                %0d", seed);
         i           = $urandom(seed);
-        switches_ab = 0;
-        switches_ba = 0;
-        jump_a_ns   = 0.0;
-        jump_b_ns   = 0.0;
+        switches[0] = 0;
+        switches[1] = 0;
+        for (i = 0; i < 2 * CELLS; i = i + 1)
+            cell_hits[i] = 0;
+        shift_a_ns  = 0.0;
+        shift_b_ns  = 0.0;
         run_a       = 1'b1;
         run_b       = 1'b1;
         clksel      = 1'b0;
@@ -257,37 +354,33 @@ module switch_tb;
 
         // Reset with both sources running: pll_a comes up
         #40.0;
-        pending          = 1'b1;
-        finished         = 1'b0;
-        target           = 1'b0;
-        rise_from_target = 1'b0;
-        request_time     = $realtime;
-        pipe_rst_n       = 1'b1;
+        start_request(1'b0);
+        pipe_rst_n = 1'b1;
         #(FINISH_NS + 2.0 * B_PERIOD_NS);
         if (!finished)
             report(2, "pll_a not running after reset");
         if (pipe_rst_n_s !== 1'b1)
             report(3, "pipe domain still in reset");
 
-        // Switches in both directions at random phases
-        for (i = 0; i < SWITCHES; i = i + 1) begin
-            random_wait(1000, 20000);
-            switch_to(~clksel);
-            if (clksel)
-                switches_ab = switches_ab + 1;
-            else
-                switches_ba = switches_ba + 1;
+        // Both directions in every phase cell, in a new random order each pass
+        for (pass = 0; pass < PASSES; pass = pass + 1) begin
+            shuffle_order;
+            for (i = 0; i < CELLS; i = i + 1)
+                order_ab[i] = order[i];
+            shuffle_order;
+            for (i = 0; i < CELLS; i = i + 1) begin
+                random_wait(1000, 20000);
+                switch_to(1'b1, order_ab[i]);
+                random_wait(1000, 20000);
+                switch_to(1'b0, order[i]);
+            end
         end
 
         // Stopped source: the switch waits and the reset recovers it
-        if (clksel)
-            switch_to(1'b0);
         random_wait(1000, 9000);
         run_a = 1'b0;
         #5.0;
-        pending      = 1'b1;
-        finished     = 1'b0;
-        target       = 1'b1;
+        start_request(1'b1);
         clksel       = 1'b1;
         edges_before = edges;
         #100.0;
@@ -314,16 +407,28 @@ module switch_tb;
         // pll_a back, then return to it
         run_a = 1'b1;
         #20.0;
-        switch_to(1'b0);
-        switch_to(1'b1);
+        switch_to(1'b0, $urandom_range(CELLS - 1, 0));
+        switch_to(1'b1, $urandom_range(CELLS - 1, 0));
 
-        $display("switches            %0d pll_a to pll_b, %0d pll_b to pll_a", switches_ab, switches_ba);
-        $display("shortest high pulse %0.3f ns", min_high);
-        $display("shortest low pulse  %0.3f ns", min_low);
-        $display("longest switch      %0.3f ns to pll_b, %0.3f ns to pll_a (limit %0.3f)",
-                 max_latency_ab, max_latency_ba, FINISH_NS);
-        $display("errors              %0d pulse width, %0d source edges, %0d switch time, %0d stopped source",
-                 kind_errors[0], kind_errors[1], kind_errors[2], kind_errors[3]);
+        // Phase cover
+        covered[0] = 0;
+        covered[1] = 0;
+        for (i = 0; i < 2 * CELLS; i = i + 1)
+            if (cell_hits[i] != 0)
+                covered[i / CELLS] = covered[i / CELLS] + 1;
+        if (covered[0] != CELLS || covered[1] != CELLS)
+            report(4, "a phase cell was never hit");
+
+        $display("switches            %0d pll_a to pll_b, %0d pll_b to pll_a",
+                 switches[1], switches[0]);
+        $display("phase cells         %0d of %0d to pll_b, %0d of %0d to pll_a (%0d x %0d steps of the two periods)",
+                 covered[1], CELLS, covered[0], CELLS, STEPS, STEPS);
+        $display("shortest high pulse %0.3f ns, limit %0.3f ns (half period of pll_a)", min_high, MIN_PULSE_NS);
+        $display("shortest low pulse  %0.3f ns, limit %0.3f ns", min_low, MIN_PULSE_NS);
+        $display("longest switch      %0.3f ns to pll_b (%0.2f pll_b cycles), %0.3f ns to pll_a (%0.2f), limit %0.3f ns (8 pll_b cycles)",
+                 max_latency[1], max_latency[1] / B_PERIOD_NS, max_latency[0], max_latency[0] / B_PERIOD_NS, FINISH_NS);
+        $display("errors              %0d pulse width, %0d source edges, %0d switch time, %0d stopped source, %0d phase cover",
+                 kind_errors[0], kind_errors[1], kind_errors[2], kind_errors[3], kind_errors[4]);
         if (errors == 0)
             $display("SWITCH PASS");
         else
