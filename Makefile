@@ -8,8 +8,8 @@ NUM_CORES    ?= 8
 SIGNOFF      := signoff run signoff/dpu.toml
 FLOW         := $(MAKE) -C flow NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci cases model bench switch switch-netlist scan xcheck check-rtl synth floorplan place cts route final \
-        eco early check-floorplan check-clocks check-slvt signoff views clean
+.PHONY: ci cases model bench switch switch-netlist scan xcheck check-rtl synth floorplan place cts shift route final \
+        eco early check-floorplan check-clocks check-slvt signoff views check-views clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -61,7 +61,7 @@ xcheck:
 # Flow stages
 # ----------------------------------------------------------------------------
 
-synth floorplan place cts route final:
+synth floorplan place cts shift route final:
 	$(FLOW) $@
 
 early:
@@ -83,14 +83,13 @@ check-slvt:
 # Sign-off and hand-off views
 # ----------------------------------------------------------------------------
 
-# Shift-mode hold, clock leaf slew and late slew on the routed database.
-# Sign-off reads the final stage's database (6_pre_eco) until this stage
-# routes clean.
+# Shift-mode hold and late slew left on the routed database; sign-off reads
+# this stage's database (6_final)
 eco:
 	$(FLOW) eco
 
 # Every check runs; the target fails at the end if any of them failed
-signoff: final
+signoff: eco
 	status=0; \
 	for check in switch switch-netlist xcheck scan check-floorplan check-clocks check-slvt; do \
 	    $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; \
@@ -98,10 +97,18 @@ signoff: final
 	$(SIGNOFF) || status=1; \
 	exit $$status
 
-# GDS, LEF, Liberty (SS and FF), netlist, SPEF and the SDC of each mode
-views: final
-	DPU_CORNER=SS openroad -exit -no_init scripts/views.tcl
-	DPU_CORNER=FF openroad -exit -no_init scripts/views.tcl
+# GDS, LEF, Liberty (SS and FF), netlist, SPEF and the SDC of each mode from
+# DPU_RESULTS and DPU_STAGE (default: the eco stage's database); the check
+# must reject a LEF copy missing a pin and an SS model copy missing an arc
+views: eco
+	DPU_CORNER=SS openroad -threads 2 -exit -no_init scripts/views.tcl
+	DPU_CORNER=FF openroad -threads 2 -exit -no_init scripts/views.tcl
+	$(MAKE) check-views
+
+check-views:
+	openroad -exit -no_init scripts/check_views.tcl
+	DPU_VIEWS_BAD=lef openroad -exit -no_init scripts/check_views.tcl
+	DPU_VIEWS_BAD=lib openroad -exit -no_init scripts/check_views.tcl
 
 clean:
 	rm -rf build/flow build/signoff build/tb

@@ -29,7 +29,7 @@ export DPU_BUILD := $(BUILD)
 
 OPENROAD     := openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts route final eco clock_report timing_report clean
+.PHONY: synth floorplan place cts shift route final eco clock_report timing_report clean
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -41,6 +41,8 @@ FLOORPLAN_INPUTS := outline.tcl floorplan.tcl pins.tcl macros.tcl tapcell.tcl pd
                     scan_replace.tcl
 PLACE_INPUTS     := scan_stitch.tcl pre_resize.tcl post_resize.tcl
 CTS_INPUTS       := pre_cts.tcl post_cts.tcl
+SHIFT_INPUTS     := shift.tcl mode_check.tcl $(PROJECT)/constraints/scan_shift.sdc \
+                    $(PROJECT)/constraints/high.sdc $(PROJECT)/constraints/low.sdc
 ROUTE_INPUTS     :=
 FINAL_INPUTS     := pre_final.tcl
 ECO_INPUTS       := eco.tcl $(PROJECT)/constraints/scan_shift.sdc
@@ -89,8 +91,25 @@ place: floorplan
 cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),place,$(ORFS) clean_cts do-cts)
 
-route: cts
-	$(call run_stage,route,$(ROUTE_INPUTS),cts,$(ORFS) clean_route do-route)
+# Shift-mode hold and removal are repaired on the built tree, against the
+# scan_shift constraints alone (4_2_shift.odb, which replaces 4_cts.odb);
+# high and low are then checked at both corners. ORFS's run target pipes
+# through tee and loses the exit status, so each session's own output file
+# is the proof that it finished.
+shift: cts
+	$(call run_stage,shift,$(SHIFT_INPUTS),cts,\
+	    rm -f $(BUILD)/results/4_2_shift.odb $(BUILD)/results/4_2_mode_*.ok && \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/shift.tcl RUN_LOG_NAME_STEM=4_2_shift && \
+	    test -f $(BUILD)/results/4_2_shift.odb && \
+	    for mode in high low; do \
+	        DPU_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(CURDIR)/mode_check.tcl RUN_LOG_NAME_STEM=4_2_check_$$mode && \
+	        ! grep -q "ERROR" $(BUILD)/logs/4_2_check_$$mode.log && \
+	        grep -q "FLW-0963.*$$mode fast hold" $(BUILD)/logs/4_2_check_$$mode.log || exit 1; \
+	    done && \
+	    cp $(BUILD)/results/4_2_shift.odb $(BUILD)/results/4_cts.odb)
+
+route: shift
+	$(call run_stage,route,$(ROUTE_INPUTS),shift,$(ORFS) clean_route do-route)
 
 final: route
 	$(call run_stage,final,$(FINAL_INPUTS),route,$(ORFS) clean_finish do-finish do-gds && \

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Shift-mode hold, clock leaf slew and late slew on the routed database
+# Shift-mode hold and late slew on the routed database
 # ============================================================================
 #
 # Run inside the flow's environment (make -C flow eco). Reads the final
@@ -86,60 +86,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# Clock leaves: the first routed database had four pclk register pins at
-# 70.8 ps of slew at TT against 60. A clock buffer whose sinks see more than
-# 75 ps at SS is sized up one step for each 75 ps, at most three.
-set clock_resized 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } else {
-            lappend sinks $iterm
-        }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    set worst_slew 0.0
-    foreach iterm $sinks {
-        set pin [get_pins -quiet [$iterm getName]]
-        if {$pin eq ""} continue
-        foreach property {slew_max_rise slew_max_fall} {
-            set slew [get_property $pin $property]
-            if {$slew ne "" && $slew > $worst_slew} {
-                set worst_slew $slew
-            }
-        }
-    }
-    if {$worst_slew <= 75.0} continue
-    set master [[$driver getMaster] getName]
-    if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size flavor]} {
-        utl::warn FLW 951 [format "clock net %s: %.1f ps at SS, driver %s not sized" \
-            [$net getName] $worst_slew $master]
-        continue
-    }
-    set sizes {2 4 6f 8 12f 16f 24}
-    set index [lsearch $sizes $size]
-    if {$index < 0} {
-        set index 0
-    }
-    set index [expr {min([llength $sizes] - 1, $index + min(3, int($worst_slew / 75.0)))}]
-    set target BUFx[lindex $sizes $index]_ASAP7_75t_$flavor
-    if {$target eq $master || [[ord::get_db] findMaster $target] eq "NULL"} {
-        utl::warn FLW 951 [format "clock net %s: %.1f ps at SS, %s has no larger size" \
-            [$net getName] $worst_slew $master]
-        continue
-    }
-    $driver setPlacementStatus PLACED
-    $driver swapMaster [[ord::get_db] findMaster $target]
-    incr clock_resized
-    utl::info FLW 952 [format "clock net %s: %.1f ps at SS, %s to %s" \
-        [$net getName] $worst_slew $master $target]
-}
-utl::info FLW 953 "$clock_resized clock buffers sized up"
-
 # Slew and load left over after extraction
 repair_design -slew_margin 15 -cap_margin 10
 
@@ -162,7 +108,7 @@ proc signal_nets {inst} {
     set names {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
             lappend names [$net getName]
         }
     }
@@ -236,8 +182,13 @@ global_connect
 set_propagated_clock [all_clocks]
 # Should the router still stop on a pin without access, every signal net of
 # the pin's cell loses its wires and the router runs again, at most twice.
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+# Clock nets keep their wires throughout: rerouted alone, their double
+# spacing rule met the rails at their pins (the first trial left 230
+# markers, most of them clock nets against VDD and VSS on M1 and M2).
+set report_file $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+close [open $report_file w]
+for {set attempt 1} {$rerouted} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report_file \
                      -droute_end_iter 64 -verbose 1} message]} {
         break
     }
@@ -263,7 +214,7 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 # A stage that leaves router violations writes no database
-set report [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+set report [open $report_file]
 set violations [regexp -all {violation type:} [read $report]]
 close $report
 if {$violations} {

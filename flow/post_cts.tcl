@@ -415,6 +415,113 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock leaf slew
+# ----------------------------------------------------------------------------
+
+# The first routed databases had a few register clock pins at 63 to 71 ps of
+# slew at TT against 60. Each clock buffer whose sinks see more than
+# leaf_slew at SS on the placement estimate is sized up one step a round;
+# the margin covers the routed wires' extra load.
+set leaf_slew  50.0
+set buf_sizes  {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+
+# A net whose driver is already a BUFx16f or larger is split in two by the
+# median of its sinks along their wider spread; the copy of the driver sits
+# at the centre of the half it takes over.
+proc split_leaf {driver net} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend sinks [list {*}[iterm_xy $iterm] $iterm]
+        }
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $sinks]
+    set moved  [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $moved {
+        set sum_x [expr {$sum_x + [lindex $sink 0]}]
+        set sum_y [expr {$sum_y + [lindex $sink 1]}]
+    }
+    set dbu [$block getDefUnits]
+    regsub -all {[^A-Za-z0-9]+} [$net getName] _ name
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$name]
+    set half   [odb::dbNet_create $block clknet_split_$name]
+    $half setSigType CLOCK
+    $buffer setLocation [expr {round($sum_x / [llength $moved] / 0.054) * round(0.054 * $dbu)}] \
+                        [expr {round($sum_y / [llength $moved] / 0.27) * round(0.27 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $half
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    foreach sink $moved {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $half
+    }
+}
+
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    set split   0
+    set stuck   0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set worst_slew 0.0
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            if {![is_buffer [$iterm getInst]] && ![is_gate [$iterm getInst]]} {
+                incr registers
+            }
+            set pin [get_pins -quiet [$iterm getName]]
+            if {$pin eq ""} continue
+            foreach property {slew_max_rise slew_max_fall} {
+                set slew [get_property $pin $property]
+                if {$slew ne "" && $slew > $worst_slew} {
+                    set worst_slew $slew
+                }
+            }
+        }
+        if {$driver eq "" || $worst_slew <= $leaf_slew} continue
+        set master [[$driver getMaster] getName]
+        if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size flavor]} {
+            utl::warn FLW 948 [format "clock net %s: %.1f ps at SS, driver %s not sized" \
+                [$net getName] $worst_slew $master]
+            incr stuck
+            continue
+        }
+        if {[lsearch $buf_sizes $size] >= [lsearch $buf_sizes 16f]} {
+            if {$registers < 4} {
+                utl::warn FLW 948 [format "clock net %s: %.1f ps at SS, %s drives %d registers" \
+                    [$net getName] $worst_slew $master $registers]
+                incr stuck
+                continue
+            }
+            split_leaf $driver $net
+            incr split
+            continue
+        }
+        set target BUFx[lindex $buf_sizes [expr {[lsearch $buf_sizes $size] + 1}]]_ASAP7_75t_SL
+        $driver swapMaster [[ord::get_db] findMaster $target]
+        incr resized
+    }
+    utl::info FLW 949 "leaf slew round $round: $resized clock buffers sized up, $split nets split, $stuck left"
+    if {!$resized && !$split} break
+}
+
+# ----------------------------------------------------------------------------
 # Pipe branch matching
 # ----------------------------------------------------------------------------
 
@@ -501,17 +608,44 @@ for {set round 0} {$round < 3} {incr round} {
 # In shift scan_clk enters all three trees, and the functional paths between
 # them keep their hold checks there. scan_clk reaches the pclk and fclk roots
 # through delay chains, so that each tree's registers see it when the pipe
-# registers do. Each tree's arrival is its scan_clk arrival at the mux plus
-# its own tree below, as the functional clock measures it.
+# registers do. The chains are SLVT buffers like the trees, so that the
+# match found at SS also holds at FF.
+set block [ord::get_db_block]
+
+# The scan_clk port buffer drives the wire to all three roots' chains and
+# muxes; at BUFx2 the first routed database had 275 ps of slew on it at SS.
+foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+    }
+}
+
+# Midway between early and late arrival of a clock at a pin, in ps
+proc pin_arrival {pin clock corner} {
+    set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $times $clock $corner]} {
+        utl::error FLW 939 "no $clock arrival at $pin at the $corner corner"
+    }
+    return [expr {[dict get $times $clock $corner] * 1e12}]
+}
+
+# Each tree's arrival is its scan_clk arrival at the mux plus its own tree
+# below, as the functional clock measures it: {root {corner ps}}
 proc shift_arrivals {} {
     create_clock -name scan_probe -period 10000.0 [get_ports scan_clk]
     set_propagated_clock [get_clocks scan_probe]
     estimate_parasitics -placement
+    sta::worst_slack_cmd max
     set arrivals {}
     foreach {root clock} {u_clk_pipe pipe_clk u_clk_fabric fclk u_clk_apb pclk} {
-        set scan       [get_property [get_pins $root/u_scan_mux/u_mux/A1] arrival_max_rise]
-        set functional [get_property [get_pins $root/u_scan_mux/u_mux/B1] arrival_max_rise]
-        dict set arrivals $root [expr {$scan - $functional + [mean_clock_arrival $clock slow]}]
+        foreach corner {slow fast} {
+            set scan       [pin_arrival $root/u_scan_mux/u_mux/A1 scan_probe $corner]
+            set functional [pin_arrival $root/u_scan_mux/u_mux/B1 $clock $corner]
+            dict set arrivals $root $corner \
+                [expr {$scan - $functional + [mean_clock_arrival $clock $corner]}]
+        }
     }
     delete_clock [get_clocks scan_probe]
     return $arrivals
@@ -538,13 +672,12 @@ proc delay_chain {root stages} {
     $pin disconnect
     foreach buffer $old {
         set output [[$buffer findITerm Y] getNet]
-        $buffer setDoNotTouch 0
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $output
     }
 
     lassign [$mux getLocation] x y
-    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
     for {set i 0} {$i < $stages} {incr i} {
         set buffer [odb::dbInst_create $block $master scan_delay_${root}_$i]
         $buffer setLocation $x $y
@@ -552,49 +685,73 @@ proc delay_chain {root stages} {
         [$buffer findITerm A] connect $net
         set net [odb::dbNet_create $block scan_delay_${root}_net_$i]
         [$buffer findITerm Y] connect $net
-        $buffer setDoNotTouch 1
     }
     $pin connect $net
 }
 
-# The chains are sized from a first guess of a stage's delay, then once more
-# from the delay that the first chains measured.
+# Stage count whose worse residual over both corners is smallest
+proc best_stages {arrival target stage_delay} {
+    set best 0
+    set best_error -1
+    for {set count 0} {$count <= 40} {incr count} {
+        set error 0.0
+        foreach corner {slow fast} {
+            set residual [expr {[dict get $target $corner] - [dict get $arrival $corner] \
+                                - $count * [dict get $stage_delay $corner]}]
+            set error [expr {max($error, abs($residual))}]
+        }
+        if {$best_error < 0 || $error < $best_error} {
+            set best $count
+            set best_error $error
+        }
+    }
+    return $best
+}
+
+# The root with the latest arrival at the slow corner is the target. The
+# chains are sized from a first guess of a stage's delay, then once more
+# from the delay that the first chains measured at each corner.
 set before [shift_arrivals]
-set latest [tcl::mathfunc::max {*}[dict values $before]]
+set target_root ""
+dict for {root corners} $before {
+    if {$target_root eq "" || [dict get $corners slow] > [dict get $before $target_root slow]} {
+        set target_root $root
+    }
+}
+set target [dict get $before $target_root]
 set stages {}
-dict for {root arrival} $before {
-    dict set stages $root [expr {int(round(($latest - $arrival) / 25.0))}]
+dict for {root corners} $before {
+    if {$root eq $target_root} continue
+    dict set stages $root [best_stages $corners $target {slow 20.0 fast 10.0}]
     delay_chain $root [dict get $stages $root]
 }
 set first [shift_arrivals]
 dict for {root count} $stages {
     if {$count < 1} continue
-    set stage_delay [expr {([dict get $first $root] - [dict get $before $root]) / $count}]
-    delay_chain $root [expr {int(round(($latest - [dict get $before $root]) / $stage_delay))}]
+    set stage_delay {}
+    foreach corner {slow fast} {
+        dict set stage_delay $corner [expr {([dict get $first $root $corner] - [dict get $before $root $corner]) / $count}]
+    }
+    delay_chain $root [best_stages [dict get $before $root] $target $stage_delay]
 }
+
 # The delay cells are tied to the grid here, because they come after the
 # last global_connect. They are left free of dont_touch: the resizer stops
 # with RSZ-3006 where it must buffer a net in front of a dont_touch load.
-set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {![string match scan_delay_* [$inst getName]]} continue
-    $inst setDoNotTouch 0
     [$inst findITerm VDD] connect [$block findNet VDD]
     [$inst findITerm VSS] connect [$block findNet VSS]
 }
 
-# The scan_clk port buffer drives the wire to all three roots' chains and
-# muxes; at BUFx2 the first routed database had 275 ps of slew on it at SS.
-foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-        $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set after [shift_arrivals]
+dict for {root corners} $after {
+    foreach corner {slow fast} {
+        utl::info FLW 936 [format "shift %s: scan_clk at the %s registers %.0f ps, %+.0f ps from %s (unmatched %.0f ps)" \
+            $corner $root [dict get $corners $corner] \
+            [expr {[dict get $corners $corner] - [dict get $after $target_root $corner]}] \
+            $target_root [dict get $before $root $corner]]
     }
-}
-
-dict for {root arrival} [shift_arrivals] {
-    utl::info FLW 936 [format "shift: scan_clk at the %s registers %.0f ps, %.0f ps unmatched" \
-        $root $arrival [dict get $before $root]]
 }
 
 # ----------------------------------------------------------------------------

@@ -9,3 +9,9 @@
 # SS. Freed for the repair, the net gets buffers like any other; the case
 # analysis is set again once the repair is done (post_resize.tcl).
 unset_case_analysis [get_ports scan_mode]
+
+# A select in u_rd drove 130 loads through one BUFx10 and reached 385 ps of
+# slew at SS once extracted, where the estimate had passed it. Wide selects
+# are split into buffer trees of at most 32 loads a branch; the limit is
+# kept by every later repair, which reads it from the stage's SDC.
+set_max_fanout 32 [current_design]

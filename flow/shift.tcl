@@ -1,0 +1,59 @@
+# ============================================================================
+# shift.tcl
+# Shift-mode hold and removal repair after the tree
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# In shift scan_clk enters all three trees, so the paths between them, from
+# the scan inputs and into the reset synchronizers get hold and removal
+# checks that the functional constraints never show. They are repaired here
+# on the built tree, against the scan_shift constraints alone, so that the
+# post-route ECO sees only what extraction adds.
+file copy -force $::env(PROJECT_DIR)/constraints/scan_shift.sdc $::env(RESULTS_DIR)/4_2_shift.sdc
+load_design 4_1_cts.odb 4_2_shift.sdc
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+
+# The port budgets count from the registers' mean clock arrival, which needs
+# the parasitics; the DFT ports' delays are removed first, since OpenSTA
+# crashes when a second reading sets them over the first.
+unset_input_delay  -clock [get_clocks scan_clk] [get_ports {scan_in* scan_en scan_mode}]
+unset_output_delay -clock [get_clocks scan_clk] [get_ports scan_out*]
+read_sdc $::env(RESULTS_DIR)/4_2_shift.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc worst {corner delay} {
+    set path [lindex [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+        utl::error FLW 960 "no $delay path at the $corner corner"
+    }
+    return [get_property $path slack]
+}
+
+proc report_slack {label} {
+    foreach corner {slow fast} {
+        utl::info FLW 961 [format "shift %s %s: setup %.1f ps, hold %.1f ps" $label $corner \
+            [worst $corner max] [worst $corner min]]
+    }
+}
+
+report_slack before
+report_check_types -max_slew -max_capacitance -violators
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# The margin covers the gap between the placement estimate and sign-off's
+# extraction on these paths (up to 25 ps on the first routed databases).
+repair_timing -hold -hold_margin 25 -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_slack after
+
+orfs_write_db $::env(RESULTS_DIR)/4_2_shift.odb
