@@ -10,18 +10,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # checks that the functional constraints never show. They are repaired here
 # on the built tree, against the scan_shift constraints alone, so that the
 # post-route ECO sees only what extraction adds.
+
+# The port budgets count from the register nearest the clock's mean
+# arrival, which is chosen as the constraints are read; a second reading
+# after the parasitics crashes OpenSTA on the port loads, so the register is
+# chosen on the tree without wires and timed with them.
+set ::clock_tree_built 1
 file copy -force $::env(PROJECT_DIR)/constraints/scan_shift.sdc $::env(RESULTS_DIR)/4_2_shift.sdc
 load_design 4_1_cts.odb 4_2_shift.sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-set ::clock_tree_built 1
-
-# The port budgets count from the registers' mean clock arrival, which needs
-# the parasitics; the DFT ports' delays are removed first, since OpenSTA
-# crashes when a second reading sets them over the first.
-unset_input_delay  -clock [get_clocks scan_clk] [get_ports {scan_in* scan_en scan_mode}]
-unset_output_delay -clock [get_clocks scan_clk] [get_ports scan_out*]
-read_sdc $::env(RESULTS_DIR)/4_2_shift.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
