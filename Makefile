@@ -8,7 +8,7 @@ NUM_CORES    ?= 8
 SIGNOFF      := signoff run signoff/dpu.toml
 FLOW         := $(MAKE) -C flow NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci cases model bench switch switch-netlist scan xcheck check-rtl synth floorplan place cts shift route final \
+.PHONY: ci cases model bench switch switch-netlist scan xcheck resets check-rtl synth floorplan place cts shift route final \
         eco early check-floorplan check-clocks check-slvt signoff views check-views clean
 
 # ----------------------------------------------------------------------------
@@ -57,6 +57,13 @@ xcheck:
 	tests/xcheck/run.sh
 	tests/xcheck/run.sh --bad
 
+# Resets in mid-frame, in the first cycle after release, at minimum length
+# from random states, and across every clock-edge interval of two
+# handshakes and the source FIFO's pointers; planted faults must be caught
+resets:
+	tests/resets/run.sh --bad
+	tests/resets/run.sh
+
 # ----------------------------------------------------------------------------
 # Flow stages
 # ----------------------------------------------------------------------------
@@ -91,7 +98,7 @@ eco:
 # Every check runs; the target fails at the end if any of them failed
 signoff: eco
 	status=0; \
-	for check in switch switch-netlist xcheck scan check-floorplan check-clocks check-slvt; do \
+	for check in switch switch-netlist xcheck resets scan check-floorplan check-clocks check-slvt; do \
 	    $(MAKE) $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	$(SIGNOFF) || status=1; \
