@@ -16,6 +16,16 @@ failing case, its severity, the fix taken (or the reason for none) and the
 test or run that covers it. Bench runs are named by their ``+test`` argument.
 A run marked *planned* is not built yet.
 
+Resets have a testbench of their own (tests/resets, ``make resets``). It
+asserts each reset alone in mid-frame, starts a transfer in the first cycle
+after each release, applies every reset at its minimum length of 40 ns alone,
+in pairs and all three together from random states, and asserts a reset in
+every interval between clock edges across the START handshake, the table
+handshake and both pointer crossings of the source FIFO. Outputs are checked
+at the clock edges that the two-flop synchronizers give. A one-stage
+synchronizer, a reset that misses the register file and a FIFO side that
+ignores the other side's reset are each caught.
+
 .. list-table::
    :header-rows: 1
    :widths: 7 30 8 30 25
@@ -59,14 +69,16 @@ A run marked *planned* is not built yet.
      - serious
      - A reset of any domain aborts the frame in all three (flush, drain,
        WSTRB = 0 completion, IRQ_STATUS.ABORT).
-     - ``resets``
+     - ``resets``; reset testbench (tests/resets: each reset alone in
+       mid-frame, reset points across the START handshake)
    * - DR-6
      - fclk_rst_n alone with transactions outstanding gives stale beats to the
        next frame.
      - serious
      - fclk_rst_n is the interface reset, asserted with the fabric's; valid
        and ready outputs low in reset.
-     - ``resets`` (bench slave reset with fclk_rst_n; no handshake in reset)
+     - ``resets`` (bench slave reset with fclk_rst_n; no handshake in reset);
+       reset testbench (AXI outputs checked at every fclk edge after release)
    * - DR-7
      - Handshakes reset from one side hang, and a pclk reset moves pipe_clk
        or starts a spurious frame.
@@ -74,7 +86,9 @@ A run marked *planned* is not built yet.
      - Each pair reset from both sides; PSLVERR and a 64-cycle timeout;
        frames start only on a request's rising edge; CLKSEL is held under
        the pipe reset.
-     - ``resets``, ``apb``
+     - ``resets``, ``apb``; reset testbench (table and START handshakes swept
+       over every clock-edge interval, transfers in the first cycle after
+       each release)
    * - DR-8
      - At three-cycle spacing the histogram's read collides with the write
        of the previous value.
@@ -193,7 +207,57 @@ were fixed as the table shows.
        until then.
      - ``apb`` (START with pll_a stopped, no later traffic)
 
-3 Weaknesses found later
+3 Review of the first full pass
+===============================
+
+The landed records of the routed database R7 were read again once its whole
+sign-off run had ended SIGNOFF OPEN. Nothing was run for this review; the
+runs that followed are named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - Shift hold between the trees misses at FF (-52.9 ps, 235 endpoints):
+       the scan_clk delay chains were matched at SS only, in RVT BUFx2,
+       while the trees are SLVT.
+     - serious
+     - SLVT chains sized for both corners; shift hold and removal repaired
+       in a stage of its own after the tree, against the scan_shift
+       constraints alone.
+     - sign-off slack in scan_shift at SS and FF (run R9)
+   * - R-2
+     - The ECO stage is outside ``make signoff`` and does not route clean
+       (230 markers).
+     - serious
+     - Clock nets keep their wires in the ECO, clock leaves are sized in
+       the tree stage, and the stage fails on any marker; ``make signoff``
+       runs it and sign-off reads its database.
+     - ``make signoff`` from a fresh clone (run R9)
+   * - R-3
+     - IR drop of 2.41% at a west-edge FIFO macro with one feed point a bump.
+     - serious
+     - Each bump is modelled as the M9 strap points under its 16 um pad at
+       the stated 50 um pitch (scripts/bump_sources.tcl).
+     - sign-off ir (R7: 1.98% VDD, 1.59% VSS with the pads; run R9)
+   * - R-4
+     - A u_rd select drives 130 loads through one BUFx10 (385 ps of slew).
+     - serious
+     - Fanout limit of 32 in the flow.
+     - sign-off electrical (run R9)
+   * - R-5
+     - A PLL output that stops high cannot be switched away from.
+     - serious
+     - No RTL change; the integration notes require outputs that stop low.
+     - section 4 of this document, integration notes section 3
+
+4 Weaknesses found later
 ========================
 
 The cases below were found while the units were built and tested. They are
@@ -217,6 +281,14 @@ not fixed, and each is kept here with its reason.
        made yet. The bench and the switchover simulation stop sources low
        only.
      - switch unit tests (reasoning, confirmed in simulation)
+   * - pclk_rst_n during HIST_CLEAR leaves the pipe side of the table
+       handshake busy. STATUS then reads idle, and the next table access
+       takes the old acknowledge, ends OKAY and is lost.
+     - serious
+     - Not fixed: the RTL is frozen, and the fix (the register file waits for
+       a synchronized pipe-side busy level before a new request) needs a
+       full run. Listed under ``resets`` in signoff/pending.
+     - reset testbench (table access after pclk_rst_n during HIST_CLEAR)
    * - The switch needs CLKSEL to stay put for about 6 ns; a select that
        flips back while both enables are off can enable both sides.
      - minor

@@ -488,8 +488,11 @@ the west edge. Signals use M1 to M7; M8 and M9 carry the grid.
 --------------
 
 The grid is fed at the bump sites assumed for integration: one VDD and one
-VSS bump every 50 um in each direction, on the M9 straps of their nets, with
-no bump over the PLL keep-out. Static drop must stay within 2% of the supply
+VSS bump every 50 um in each direction, with no bump over the PLL keep-out.
+VDD bumps stand at (25 + 50i, 12.5 + 50j) um and VSS bumps 25 um above each,
+so that the array is centred on the die, and each bump has a 16 um square
+pad. The IR analysis feeds each bump at the M9 strap points of its net under
+its pad, not at one point. Static drop must stay within 2% of the supply
 on each rail with the SRAMs charged 1.5 mW (256 x 32), 1.0 mW (64 x 64) and
 0.5 mW (32 x 46). The straps are listed below.
 
@@ -571,24 +574,32 @@ floorplan    outline from the synthesized area, pins, macros, taps, grid,
              scan flop swap
 place        chains stitched by tree and location after global placement,
              scan_in and scan_out buffered at their pins, scan_mode repaired
-             as a signal, repair with 15% slew and 10% load margin
+             as a signal, a fanout limit of 32, repair with 15% slew and 10%
+             load margin
 cts          roots fixed at the clock pins, SLVT clock cells, a trunk from
              the pipe_clk root to the unit gates, macro clock pins on leaf
-             buffers of their own, scan_clk delay chains, repair at SS and FF
+             buffers of their own, clock leaves sized up or split to 50 ps of
+             sink slew at SS, pipe branches matched by delay, scan_clk delay
+             chains of SLVT buffers matched at SS and FF, repair at SS and FF
+shift        hold and removal against the scan_shift constraints alone, with
+             a 25 ps margin at SS and FF; high and low setup and hold
+             checked after it at both corners
 route        global and detailed routing on M2 to M7, clock wires on M5 and up
 final        report, extraction and GDS
-eco          on the routed database with the scan_shift constraints: clock
-             buffers whose sinks see more than 75 ps at SS sized up, late
-             slew repaired, shift hold and removal repaired with a 25 ps
-             margin at SS and FF, then routed again; the stage fails if the
-             router leaves violations
+eco          on the routed database with the scan_shift constraints: late
+             slew and the residual shift hold and removal repaired with a
+             25 ps margin, new cells legalized, touched signal nets routed
+             again while clock nets keep their wires; the stage fails if the
+             router leaves a marker
 ============ ==============================================================
 
 The flow repairs against the high-mode constraints with scan_en free. In
 shift, scan_clk runs through all three trees, so the paths between the trees,
 from scan_in and into the pipe reset synchronizer get hold and removal checks
-that only the eco stage repairs. Until that stage routes clean, the sign-off
-reads the final stage's database (6_pre_eco).
+that the functional constraints never show. Shift is therefore a third mode
+for repair: the shift stage closes it on the built tree, and the eco stage
+sees only what extraction adds. ``make signoff`` runs the eco stage, and the
+sign-off reads its database (6_final).
 
 13 RTL freeze
 =============
