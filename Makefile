@@ -15,11 +15,20 @@ FLOW         := $(MAKE) -C flow NUM_CORES=$(NUM_CORES)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# The bench, coverage and mutants need only the sources, so they run beside
+# the layout checks, and their log is printed once both are done. The layout
+# checks read the placed database of the flow's own CI target, built without
+# metrics reports.
 ci: check-rtl switch xcheck
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci/bench
-	$(FLOW) place
-	$(SIGNOFF) --early build/flow/results/3_place.odb
-	$(MAKE) check-floorplan
+	mkdir -p build/signoff-ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci/bench \
+	    > build/signoff-ci/bench.log 2>&1 & bench=$$!; \
+	$(FLOW) ci_place BUILD=$(abspath build/flow-ci) ORFS_ARGS=SKIP_REPORT_METRICS=1 && \
+	$(SIGNOFF) --early build/flow-ci/results/3_place.odb && \
+	DPU_ODB=build/flow-ci/results/3_place.odb $(MAKE) check-floorplan; layout=$$?; \
+	wait $$bench; bench_status=$$?; \
+	cat build/signoff-ci/bench.log; \
+	test $$layout -eq 0 -a $$bench_status -eq 0
 
 # ----------------------------------------------------------------------------
 # Model, cases and own simulations
@@ -118,4 +127,4 @@ check-views:
 	DPU_VIEWS_BAD=lib openroad -exit -no_init scripts/check_views.tcl
 
 clean:
-	rm -rf build/flow build/signoff build/tb
+	rm -rf build/flow build/flow-ci build/signoff build/tb

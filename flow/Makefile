@@ -130,6 +130,19 @@ eco: final
 	    $(ORFS) do-6_report do-gds)
 
 # ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# CI places in its own folder, without the timing and routability modes of
+# global placement or the optimizer after legalization. Its checks judge
+# constraints, macros, supplies, the floorplan and the chains, never slack
+# or congestion.
+.PHONY: ci_place
+ci_place: floorplan
+	$(call run_stage,ci_place,$(PLACE_INPUTS),floorplan,\
+	    $(ORFS) clean_place do-place GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 ENABLE_DPO=0)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
