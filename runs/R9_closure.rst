@@ -1,0 +1,125 @@
+.. ==========================================================================
+.. R9_closure.rst
+.. Closure run from a fresh clone: shift, ECO, clocks, slew, IR
+.. ==========================================================================
+
+======================================
+R9 closure run from a fresh clone
+======================================
+
+R7 ended SIGNOFF OPEN with shift hold and removal, clock pin slew, signal
+slew and static IR drop open, and its pipe_clk tree over its insertion and
+skew limits by the project's clock report. R9 puts every fix below into one
+run. It was built from a fresh clone with an empty build folder (``make eco``
+at commit 875c233, 8 threads), and the checks and the whole sign-off ran with
+``make signoff`` on that build. Each class below gives the tool's lines, the
+cause, the fix and the figures before and after.
+
+1 Shift hold and removal
+========================
+
+R7's sign-off read, in scan_shift::
+
+    hold/scan_shift/SS   -52.7 ps, 25 endpoints, scan_in[3] to u_regs/cfg_csc2_off[19]/SI
+    hold/scan_shift/FF   -52.9 ps, 235 endpoints, paths between the trees into synchronizers
+    removal/scan_shift/FF -45.4 ps, u_regs/pipe_hold to u_clk_pipe/u_rst/stage1/RESETN
+
+Cause. The scan_clk delay chains to the fclk and pclk roots were RVT BUFx2,
+sized at SS only, while the trees are SLVT, so their delay shrank less than
+the trees' at FF and the pclk and fclk registers were clocked late against
+the pipe registers. The flow repaired hold against the high-mode
+constraints only, so the scan_in paths and the paths between trees had no
+repair before the post-route ECO, whose routing did not converge.
+
+Fix. The chains are SLVT BUFx2, and the stage count of each chain is the one
+with the smallest worse residual over SS and FF (flow/post_cts.tcl). A new
+stage, shift (flow/shift.tcl), repairs hold and removal on the built tree
+against the scan_shift constraints alone with a 25 ps margin at both
+corners, and flow/mode_check.tcl then fails the stage on negative setup or
+hold in high or low. The tree stage of R9 printed::
+
+    [INFO FLW-0936] shift slow: scan_clk at the u_clk_fabric registers 493 ps, +12 ps from u_clk_pipe (unmatched 446 ps)
+    [INFO FLW-0936] shift fast: scan_clk at the u_clk_fabric registers 312 ps, +3 ps from u_clk_pipe (unmatched 286 ps)
+    [INFO FLW-0936] shift slow: scan_clk at the u_clk_apb registers 490 ps, +8 ps from u_clk_pipe (unmatched 256 ps)
+    [INFO FLW-0936] shift fast: scan_clk at the u_clk_apb registers 305 ps, -4 ps from u_clk_pipe (unmatched 164 ps)
+    [INFO FLW-0961] shift before slow: setup 129.9 ps, hold 6.5 ps
+    [INFO FLW-0961] shift before fast: setup 307.6 ps, hold -15.5 ps
+    [INFO RSZ-0032] Inserted 263 hold buffers.
+    [INFO FLW-0961] shift after slow: setup 129.9 ps, hold 43.2 ps
+    [INFO FLW-0961] shift after fast: setup 307.6 ps, hold 25.0 ps
+    [INFO FLW-0963] after shift repair, high slow setup: 0.0 ps
+    [INFO FLW-0963] after shift repair, high fast hold: 7.7 ps
+    [INFO FLW-0963] after shift repair, low slow setup: 0.6 ps
+    [INFO FLW-0963] after shift repair, low fast hold: 7.7 ps
+
+2 ECO stage in the build
+========================
+
+On R7 the eco stage inserted 298 hold buffers and sized five clock buffers
+up. Its detailed route stopped on DRT-1231, and after a retry it ended with
+230 markers::
+
+    137 Metal Spacing, 46 Lef58EolKeepOut, 22 Short, 14 Recheck, 8 Lef58SpacingEndOfLine, 3 Lef58CutSpacingTable
+    net:clknet_1_0_0_u_color/gclk net:VDD  on M2
+    net:VSS net:clknet_0_u_hscale/gclk     on M1
+
+Cause, read from the markers. 112 of them name VDD or VSS, and the nets on
+the other side are clock nets (unit gate outputs, tree levels and the
+pipe_clk delay nets), on M1 and M2 at their pins. These were the nets of the
+resized clock buffers and of the cells whose nets the DRT-1231 retry
+destroyed. Rerouted alone among fixed wires, a clock net's double-spacing
+rule cannot be met at pins beside the rails, which the full route had
+managed by moving other wires.
+
+Fix. The ECO sizes no clock buffer (the leaves are built to the limit in the
+tree stage, section 4), and clock nets keep their wires, in the retry after
+DRT-1231 too. The stage still fails on any marker; ``make signoff`` runs it,
+and signoff/dpu.toml reads its database (6_final).
+
+3 pipe_clk insertion and skew
+=============================
+
+R7: 414 ps and 84 ps of skew at SS (routed). The trunk of R8 (commit 57ecf6d)
+was in the flow; R9 is its first routed run. At global route R9 measured::
+
+    ok    pipe_clk high      slow   6449 sinks  insertion   346 ps  skew   44 ps
+    ok    pipe_clk high      fast   6449 sinks  insertion   254 ps  skew   31 ps
+    ok    fclk     high      slow   1985 sinks  insertion   269 ps  skew   44 ps
+    ok    fclk     high      fast   1985 sinks  insertion   177 ps  skew   33 ps
+
+4 Clock pin slew
+================
+
+R7: 9 of 9,164 clock pins at 62.8 ps at TT (limit 60), the worst at
+u_src_fifo/u_sync_wgray/stage1[6]/CLK. The tree stage now sizes each clock
+buffer up one step a round while its sinks see more than 50 ps at SS on the
+placement estimate, and splits a net whose driver is already BUFx16f or
+larger in two by the median of its sinks. R9's tree stage sized one buffer
+up and split one net; 15 nets stay over 50 ps on the estimate, all of them
+upper tree levels whose sinks are buffers, not register pins.
+
+5 Signal slew and fanout
+========================
+
+R7: 78 pins over 320 ps at SS, worst 0.385 ns at u_rd/_5137_/B, on a select
+that one BUFx10 drove to 130 loads. The resizer's estimate had passed it
+within its 15% margin, and no fanout limit was set. The select fans out by
+design (a wide multiplexer), so the RTL stays, and the place stage sets a
+fanout limit of 32 (flow/pre_resize.tcl), which the later repairs keep from
+the stage's SDC::
+
+    [INFO RSZ-0035] Found 658 fanout violations.
+    [INFO RSZ-0038] Inserted 1102 buffers in 676 nets.
+
+6 Static IR drop
+================
+
+R7: VDD 2.41% (16.9 mV), VSS 2.30% (16.1 mV), both at
+u_src_fifo/g_lane[0].u_ram/u_macro (8.3, 168.9 um), fed at one point a bump.
+Each bump is now the M9 strap points of its net under a 16 um square pad
+(scripts/bump_sources.tcl: VDD at (25 + 50i, 12.5 + 50j) um, VSS 25 um above
+each, 300 and 288 points). On R7's database the ir check then read VDD
+1.98% and VSS 1.59% (signoff run --only ir). The segment currents of that
+run show the M6 to M7 vias as the largest step near the west edge (up to
+1.2 mA through one via stack), since M7 has one strap of each net every
+12.5 um; the grid itself is unchanged in R9.
