@@ -105,14 +105,16 @@ ignores the other side's reset are each caught.
        pll_b; matched scan_clk delays; lockup latches.
      - scan_shift constraints and the early sign-off run; scan flush
        simulation (tests/scan); sign-off timing in scan_shift on the
-       routed database (*planned*)
+       routed database of R9 (paths between the trees and removal met at
+       SS, TT and FF; hold on the scan_in paths open, -86.2 ps at SS)
    * - DR-10
      - pipe_clk insertion from the corner root is about 450 ps against 350.
      - serious
      - Spine of buffers on upper layers to one tap per region, unit clock
        gates at the taps; a trial tree on the first floorplan.
-     - clock report script (scripts/clock_report.tcl): 413 ps at SS on the
-       R5 tree, still over 350 ps and listed as open
+     - clock report script (scripts/clock_report.tcl) on the routed and
+       extracted database of R9: 312 ps and 40 ps of skew at SS, 223 ps and
+       26 ps at FF, in high and low (R5: 413 ps)
    * - DR-11
      - Macros clocked early use the skew budget and still need hold repair at
        FF.
@@ -120,7 +122,10 @@ ignores the other side's reset are each caught.
      - Macro clock pins balanced with their flops; delay cells at macro
        inputs; register file write masks tied high.
      - tree stage of R5 (FF hold +8.2 ps after repair, macro clock pins on
-       their own leaf buffers); sign-off hold at FF (*planned*)
+       their own leaf buffers); sign-off hold at FF on R9 (macro pins met;
+       one SI endpoint at -1.2 ps);
+       clock report of R9 (macro clock pins 278 to 310 ps against 312 ps
+       of insertion at SS)
    * - DR-12
      - An fclk root at the south-east corner runs 358 um before any fanout.
      - serious

@@ -15,10 +15,12 @@ register bus over APB on the west edge. The port behaviour and the registers
 are given in the interface document (*aurichalcite-dpu interface*) and the
 design in the specification (*aurichalcite-dpu composition engine*).
 
-Each measured figure below names the run that made it, at present the routed
-database of run R7 (flow of commit 730d87a). That database is **not signed
-off**. Its whole sign-off run ended SIGNOFF OPEN with the open items of
-section 9, and every figure will be replaced from the final run.
+Each measured figure below names the run that made it. Run R9 was built from
+a fresh clone at commit 875c233 with ``make eco``, and its checks and
+sign-off ran at commit 21a3e38 on that build. The sign-off reads the eco
+stage's database (6_final). Run R9 is **not signed off**, and the misses
+that remain are the open items of section 9. A figure of run R7 is kept only
+where R9 did not measure it again.
 
 1 Outline and pins
 ==================
@@ -34,9 +36,10 @@ On the north edge the AXI read master's pins lie in the west half, fclk and
 fclk_rst_n east of the middle, and the AXI write master's pins in the east
 half. The APB slave, irq, pclk, pclk_rst_n, pipe_rst_n and the DFT ports are
 on the west edge. Signals use M1 to M7, and M8 and M9 carry only the grid.
-The tables of this section are written from the routed
-database by ``DPU_RUN=R7 openroad -exit -no_init scripts/pin_table.tcl``,
-which is run again with the final run's label and database.
+The tables of this section are written from the eco stage's database of
+run R9 by ``DPU_RUN=R9 openroad -exit -no_init scripts/pin_table.tcl``,
+which reads build/flow/results/6_final.odb by default. The pins are the same
+as on run R7.
 
 .. include:: integration_pins.rst
 
@@ -66,26 +69,25 @@ or pll_b from the CLKSEL register. The switch and a scan clock mux after it
 sit at the PLL corner and form the pipe_clk root. The fclk root is a scan
 clock mux at the fclk pin, and the pclk root one at the west edge. Insertion
 is measured from the clock pin, through the switch and the mux for pipe_clk,
-to every register and macro clock pin. The figures of run R7 on
-the routed database with its extraction are given below, against the limits
-of 350 ps of insertion and 80 ps of skew.
+to every register and macro clock pin. The figures of run R9 on the routed
+database with its extraction are given below, against the limits of 350 ps
+of insertion and 80 ps of skew. High and low mode give the same figures.
 
 ========= ====== ====== ====== ============== ========= ==============
 Clock     Mode   Corner Sinks  Insertion (ps) Skew (ps) Within limits
 ========= ====== ====== ====== ============== ========= ==============
-pipe_clk  high   SS     6,449  414            84        no
-pipe_clk  high   FF     6,449  291            60        yes
-pipe_clk  low    SS     6,449  412            84        no
-pipe_clk  low    FF     6,449  289            60        yes
-fclk      high   SS     1,985  252            47        yes
-fclk      high   FF     1,985  156            35        yes
-fclk      low    SS     1,985  252            47        yes
-fclk      low    FF     1,985  156            35        yes
+pipe_clk  high   SS     6,449  312            40        yes
+pipe_clk  high   FF     6,449  223            26        yes
+pipe_clk  low    SS     6,449  312            40        yes
+pipe_clk  low    FF     6,449  223            26        yes
+fclk      high   SS     1,985  252            41        yes
+fclk      high   FF     1,985  158            31        yes
+fclk      low    SS     1,985  252            41        yes
+fclk      low    FF     1,985  158            31        yes
 ========= ====== ====== ====== ============== ========= ==============
 
-The pclk tree was not measured. The pipe_clk trunk of run R8 gave 347 ps and
-56 ps at SS at global route. It has not been routed, so the R7 figures stand
-for integration.
+The pipe_clk macro clock pins of run R9 see 278 to 310 ps at SS. The clock
+report does not measure the pclk tree.
 
 2.2 Modes
 ---------
@@ -132,10 +134,20 @@ is asserted and for two pclk cycles after its release, CLKSEL reads 0 and a
 write to it has no effect. A value written while the pipe domain is in reset
 or pipe_clk is stopped is held and taken by the switch as soon as it can run.
 
-The switchover simulation of the routed netlist of run R7, with SDF at SS,
-measured a longest switch of 9.7 ns (5.85 pll_b cycles). The shortest pulse
-at the pipe_clk root was 493.5 ps at SS and 497.5 ps at FF, each equal to the
-steady-state low pulse of pll_a at the same node.
+The switchover simulation of the routed netlist of run R9 with SDF made 257
+switches in each direction and hit all 64 phase cells between the sources in
+each. Its results at the pipe_clk root are listed below. At SS the shortest
+pulses equal the steady-state pulses at the same node. The simulation also
+covers a stopped source and its recovery (section 3), and its handshake and
+SDF fault variants were caught at both corners.
+
+====== ================ =============== ============================
+Corner Shortest high    Shortest low    Longest switch
+       pulse (ns)       pulse (ns)
+====== ================ =============== ============================
+SS     0.5073           0.4927          5.86 pll_b cycles (9.771 ns)
+FF     0.5018           0.4981          5.83 pll_b cycles
+====== ================ =============== ============================
 
 3 PLL outputs that stop
 =======================
@@ -172,7 +184,7 @@ steps:
    0. START and table accesses are refused with PSLVERR until then.
 
 The bench run ``clkswitch`` and the switchover simulations on the RTL and on
-the routed netlist of run R7 (SS and FF) cover this recovery with pll_a
+the routed netlist of run R9 (SS and FF) cover this recovery with pll_a
 stopped low.
 
 4 Resets
@@ -211,6 +223,16 @@ low, and the AXI masters keep their valid and ready outputs low. After the
 resets software waits until STATUS shows BUSY, PIPE_RESET and FCLK_RESET at 0
 before it writes START or makes a table access. In scan_mode the reset
 synchronizer outputs are forced inactive.
+
+In the reset testbench of run R9's sign-off, a table access that follows a
+pclk_rst_n asserted during HIST_CLEAR is lost. The pipe side stays in its
+table state until the clear ends, while the register file's request is reset,
+so the next access takes the old acknowledge. Until the RTL is fixed, software
+must not assert pclk_rst_n while HIST_CLEAR is in progress. Where it cannot
+avoid that, it must assert pipe_rst_n before the next table access, because
+pipe_rst_n resets the pipe side. That reset also returns CLKSEL to pll_a
+(section 2.3), so software then selects the pipe clock again and writes
+HIST_CLEAR again.
 
 5 Port budgets
 ==============
@@ -267,16 +289,17 @@ fclk_rst_n, pclk_rst_n          scan_shift       10 ns
 
 The block is full scan, with sixteen chains stitched after placement by
 clock tree and location. Every chain stays within one clock tree, so no
-chain has a lockup latch. On run R7 only 22 flops are outside the chains:
-the 14 flops of the clock switch and the two-flop reset synchronizers of the
-pipe, fclk and pclk domains and of CLKSEL. The chains are shifted with
-scan_mode and scan_en both at 1 and scan_clk at 100 MHz, and scan_en also
-opens every clock gate. The kit's scan flop has only an inverting output, so a chain of
-odd length delivers the complement of what entered it.
+chain has a lockup latch. In the stitching of run R7 only 22 flops are
+outside the chains: the 14 flops of the clock switch and the two-flop reset
+synchronizers of the pipe, fclk and pclk domains and of CLKSEL. The chains
+are shifted with scan_mode and scan_en both at 1 and scan_clk at 100 MHz, and
+scan_en also opens every clock gate. The kit's scan flop has only an
+inverting output, so a chain of odd length delivers the complement of what
+entered it.
 
-The chains of run R7 are listed below, as the flow's stitching report gives
-them. Chain i runs from scan_in[i] to scan_out[i], and the chains are
-numbered from the south, as their pins are (section 1).
+The chains are listed below as the stitching report of run R7 gives them.
+Chain i runs from scan_in[i] to scan_out[i], and the chains are numbered
+from the south, as their pins are (section 1).
 
 ===== ========= ======== ========
 Chain Clock     Length   Output
@@ -301,15 +324,33 @@ Chain Clock     Length   Output
 
 The chains hold 9,142 scan flops in all, and the longest has 643, so a full
 load takes 643 scan_clk cycles (6.43 us at 100 MHz). The scan flush
-simulation of the routed netlist of run R7 shifted all sixteen chains for
-991 cycles of 10 ns and passed on each, and its trace of the netlist found
-the same 9,142 flops on chains.
+simulation of the routed netlist of run R9 traced the same sixteen chains and
+9,142 scan flops, every one of them on a chain, and passed on all sixteen
+(SCAN PASS 16 chains).
 
-Shift timing is not closed on run R7. Hold in scan_shift misses by 52.7 ps at
-SS (25 endpoints, scan_in to the first flops) and 52.9 ps at FF (235
-endpoints, paths between trees into synchronizers), and removal misses by
-45.4 ps at FF into the pipe reset synchronizer. Until they close, shift at
-the tester is not assured on this database.
+Shift timing is not closed on run R9. The paths between the trees and
+removal are met at SS, TT and FF, but hold misses on the scan_in paths at
+every corner, as listed below. The worst path runs from scan_in[3] to
+u_regs/cfg_csc2_off[19]/SI.
+
+====== ================= =========
+Corner Worst hold slack  Endpoints
+====== ================= =========
+SS     -86.2 ps          25
+TT     -67.3 ps          30
+FF     -60.7 ps          36
+====== ================= =========
+
+The scan_clk delay chains to the fclk and pclk roots were matched against the
+pipe root in the tree stage. The global-route repair then buffered the long
+scan_clk wire to the pipe root, so the pipe trees now see scan_clk earlier
+than at the match, and the scan_in budget, which follows the mean arrival, is
+left early for the pclk registers.
+
+For integration, hold on scan_in is short by up to 86 ps at SS. Until it is
+closed, a tester that shifts at the stated scan_clk must delay scan_in by at
+least the miss at its corner, beyond the minimum input delay of 0 in
+section 5.
 
 7 Power
 =======
@@ -355,17 +396,18 @@ The block's share of the static drop is 2% of the supply on each rail (14.0
 mV at 0.70 V), counted from the M9 straps under the pads to the pins of the
 cells and macros. The drop in the package, the bumps and any chip grid above
 M9 belongs to the chip's budget and adds to the block's. With the pads of
-section 7.2, run R7 drops 1.98% (13.9 mV) on VDD, at the source FIFO's lane 0
-macro on the west edge (8.3, 168.9 um), and 1.59% (11.1 mV) on VSS. With one
-feed point a bump it dropped 2.41% and 2.30%.
+section 7.2, run R9 drops 1.99% (13.9 mV) on VDD, at the source FIFO's lane 0
+macro on the west edge (8.3, 168.9 um), and 1.59% (11.1 mV) on VSS, at the
+workload power of section 7.4. With one feed point a bump, run R7 dropped
+2.41% and 2.30%.
 
 7.4 Power and currents
 ----------------------
 
-The sign-off's power check on run R7 gave 96.4 mW at TT for the bench's
+The sign-off's power check on run R9 gave 97.2 mW at TT for the bench's
 sustained workload (bench run ``workload``). The SRAM macros have only a
 typical model, so each is charged the fixed power below (specification,
-section 9.1), which the 96.4 mW includes. The currents are at the 0.70 V
+section 9.1), which the 97.2 mW includes. The currents are at the 0.70 V
 supply of the IR analysis.
 
 =================== ===== ========== =========== ============ =============
@@ -375,7 +417,7 @@ fakeram7_256x32     9     1.5 mW     13.5 mW     2.14 mA      19.3 mA
 fakeregfile_64x64   10    1.0 mW     10.0 mW     1.43 mA      14.3 mA
 fakeram_32x46       2     0.5 mW     1.0 mW      0.71 mA      1.4 mA
 all macros          21               24.5 mW                  35.0 mA
-block, R7 workload                   96.4 mW                  137.7 mA
+block, R9 workload                   97.2 mW                  138.9 mA
 =================== ===== ========== =========== ============ =============
 
 The power and current figures are estimates, because the macros are charged
@@ -385,9 +427,11 @@ delays, which leaves glitch power out.
 8 Hand-off views
 ================
 
-``make views`` writes the hand-off views into build/views from the routed
-database. They are built, not committed. Each Liberty corner is written in an
-OpenROAD session of its own, because with several corners loaded the fast
+``make views`` writes the hand-off views into build/views and then runs
+``make check-views``. scripts/views.tcl reads the database that DPU_RESULTS and
+DPU_STAGE name, by default the eco stage's database (6_final), which sign-off
+reads. The views are built, not committed. Each Liberty corner is written in
+an OpenROAD session of its own, because with several corners loaded the fast
 model takes the slow clock-to-output. The views are listed below with the
 corner or mode of each.
 
@@ -415,48 +459,56 @@ of low mode or scan_shift.
 Each SPEF is extracted in its own corner's session. The kit has one set of
 extraction rules, so both files carry the same parasitics.
 
-The views read the eco stage's database. On run R7 the eco stage did not route
-clean, and its database is the same as the final stage's, which sign-off
-read. The views of run R7 were written from it at SS and FF by an earlier
-version of the script, which gave the flow's one SPEF for both corners.
+The views of run R9 have not been written. On the database of run R7 the
+check printed VIEWS PASS with the figures below (the last row is the
+clock-to-output delay of axi_arvalid from fclk), and it rejected a LEF copy
+with a pin removed and a Liberty copy with an arc removed.
+
+========================== ==================== ====================
+Item                       SS                   FF
+========================== ==================== ====================
+LEF pins                   804
+Liberty pins               804                  804
+Liberty arcs               1,014                1,014
+fclk to axi_arvalid        377.2 ps             219.5 ps
+========================== ==================== ====================
+
+The models of run R7 carry the tree of run R7, so their pipe_clk latencies
+are not those of section 2.1.
 
 9 Open items
 ============
 
-The misses below stand on the sign-off's pending list for run R7, with the
-figure and cause of each. They make the verdict SIGNOFF OPEN, and the block is
-not signed off until a whole run gives SIGNOFF PASS. The figures will be
-updated from the final run.
+The misses below stand on the sign-off's pending list for run R9, with the
+figure and cause of each. The block is not signed off until a whole run gives
+SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 34 38
+   :widths: 28 36 36
 
    * - Pending key
-     - Figure on R7
-     - Cause and next step
-   * - ``dpu:clocks:slew/*``
-     - 9 of 9,164 clock pins at 62.8 ps of slew at TT (limit 60 ps)
-     - Leaf buffers that the eco stage sizes up, but its routing does not
-       converge yet.
+     - Figure on R9
+     - Cause
    * - ``dpu:slack:hold/scan_shift/*``
-     - -52.7 ps at SS over 25 endpoints, -52.9 ps at FF over 235
-     - The flow repairs hold against the functional constraints, and the eco
-       stage that repairs shift mode (298 hold buffers) leaves 230 router
-       violations.
-   * - ``dpu:slack:removal/scan_shift/*``
-     - -45.4 ps at FF and -22.7 ps at TT, pipe_hold into the pipe reset
-       synchronizer
-     - The same cause as the shift hold misses.
-   * - ``dpu:electrical:slew/*``
-     - 78 pins over the 320 ps limit, worst 385 ps at SS
-     - One BUFx10 drives a select in u_rd to 130 loads, and no fanout limit is
-       set.
-   * - ``dpu:ir:drop/*``
-     - VDD 2.41% (16.9 mV), VSS 2.30% (16.1 mV) at the workload's 96.4 mW
-     - The worst point is a west-edge macro outside the first bump column.
-       Macro grids and edge straps come next.
-   * - ``clock_report``
-     - pipe_clk insertion 414 ps and skew 84 ps at SS (limits 350 ps, 80 ps)
-     - The trunk of R8 gives 347 ps and 56 ps at global route, and is not yet
-       routed.
+     - Hold on the scan_in paths, -86.2 ps at SS (25 endpoints), -67.3 ps at
+       TT (30) and -60.7 ps at FF (36)
+     - The global-route repair buffered the long scan_clk wire to the pipe
+       root after the delay chains were matched (section 6).
+   * - ``dpu:slack:hold/high/FF``, ``dpu:slack:hold/low/FF``
+     - -1.2 ps at one endpoint, u_color/u_csc1/product[132] to
+       u_hscale/entry[2][27]/SI
+     - The same on the database before the eco stage; the flow's hold
+       margin did not cover the sign-off's extraction on this pin.
+   * - ``dpu:lvs:opens``, ``dpu:routing:opens``, ``dpu:parasitics:*``
+     - pll_a and pll_b open between their keep-out pins and the switch's
+       clock gates on the eco stage's database
+     - The eco stage's detailed route ripped these clock nets up and did not
+       reach the off-grid pins again, and the router reported no marker. The
+       database before the eco stage (6_pre_eco) has them routed.
+   * - ``resets`` (own testbench)
+     - A table access after pclk_rst_n during HIST_CLEAR is lost
+     - RTL defect, and its fix needs a new run (section 4).
+
+Since run R7 the pipe_clk insertion and skew, the clock pin slew, the signal
+slew, the static IR drop and removal in scan_shift have closed on run R9.

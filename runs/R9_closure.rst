@@ -52,6 +52,47 @@ hold in high or low. The tree stage of R9 printed::
     [INFO FLW-0963] after shift repair, low slow setup: 0.6 ps
     [INFO FLW-0963] after shift repair, low fast hold: 7.7 ps
 
+Routed, the eco stage read the paths with the flow's extraction and added
+85 cells::
+
+    [INFO FLW-0950] eco before scan_shift slow: setup 224.7 ps, hold -14.4 ps
+    [INFO FLW-0950] eco before scan_shift fast: setup 353.5 ps, hold -19.9 ps
+    [INFO FLW-0954] 85 cells added, 754 nets to route again
+
+The sign-off of the eco stage's database::
+
+    fail hold/scan_shift/SS: -0.086199 ns, scan_in[3] to u_regs/cfg_csc2_off[19]$_SDFFE_PN0P_/SI; 25 of 19290 endpoints miss
+    fail hold/scan_shift/TT: -0.067273 ns, 30 of 19290 endpoints miss
+    fail hold/scan_shift/FF: -0.060742 ns, 36 of 19290 endpoints miss
+    removal/scan_shift: pass at SS, TT and FF
+
+Every remaining miss is a scan_in path into a pclk register. In the
+sign-off's path the input delay counts from u_hscale/tap_pixel[4]/CLK (the
+register nearest the mean arrival) at 399 ps, and the capture register's
+clock arrives at 537 ps. The chain to the pclk root has 16 stages (265 ps),
+matched at the tree stage against a pipe root whose scan_clk wire crosses the
+die from the west edge. The global-route repair, which reads the high-mode
+constraints in which scan_clk is no clock, buffered that wire afterwards
+(wire14252, BUFx16f), so the pipe trees now see scan_clk about 100 ps sooner
+than at the match. The paths between the trees close, since the pipe, fclk
+and pclk registers all move by the chain and tree delay; only the ports,
+whose budget follows the pipe-dominated mean, are left early. The eco stage's
+own view of these paths read -14.4 ps, so it repaired too little; why its
+reading differs from the sign-off's by about 70 ps was not found.
+
+Next fix: buffer the scan_clk wire to the pipe root in the tree stage,
+before the match, and keep it from later repair; then the eco stage's view
+needs the sign-off's reference register.
+
+============================== ================ ================
+Shift figure (sign-off)        R7               R9
+============================== ================ ================
+hold SS                        -52.7 ps, 25     -86.2 ps, 25 (scan_in only)
+hold FF                        -52.9 ps, 235    -60.7 ps, 36 (scan_in only)
+removal FF                     -45.4 ps         met
+hold high and low, FF          +4.3 ps          -1.2 ps (1 endpoint)
+============================== ================ ================
+
 2 ECO stage in the build
 ========================
 
@@ -76,6 +117,35 @@ tree stage, section 4), and clock nets keep their wires, in the retry after
 DRT-1231 too. The stage still fails on any marker; ``make signoff`` runs it,
 and signoff/dpu.toml reads its database (6_final).
 
+Result. On R9 the stage added 85 cells, routed 754 nets again, stopped once
+on DRT-1231 (u_hscale/entry[14][34]/SE), destroyed that cell's signal nets
+and routed clean on the second attempt (0 markers, 44 minutes, 35 GB). The
+sign-off then found two opens that the router did not mark::
+
+    fail opens: 2 of 103736 nets open: pll_a (port pll_a on M4 at 155.900 20.000 um does not reach
+         u_clk_pipe/u_switch/u_cg_a/u_icg/CLK), pll_b (port pll_b on M5 at 176.020 40.120 um ...)
+    fail SS: 2 of 103713 loaded nets have no or partial parasitics (unrouted or open?): pll_a, pll_b
+
+Cause. pll_a and pll_b are clock nets, and the stage left their wires, but
+they came out of the stage with fewer shapes (182 and 174 in 6_pre_eco, 126
+and 114 in 6_final) and the same two pins each. The ECO's detailed route
+ripped them up beside its new cells and routed them again, as it moves
+neighbouring wires in general, and did not reach the keep-out pins, which
+lie off the routing grid (DRT-0421, DRT-0422), where the full route had.
+An open is no marker, so the stage's own test passed. The next changes put
+the two PLL pins on the routing grid and make the stage fail on an open net.
+
+A check of the final stage's database before the eco stage (6_pre_eco,
+``signoff run --only slack,lvs,parasitics`` on a copy of the configuration
+that reads it) passed lvs and parasitics, so the opens are the eco stage's.
+It also showed the same shift misses (SS -86.1 ps over 29 endpoints, FF
+-60.7 ps over 44; the eco stage closed 4 and 8 of them) and one functional
+hold endpoint at FF, u_color/u_csc1/product[132] to
+u_hscale/entry[2][27]/SI, at -1.2 ps in high and low, which is therefore not
+the eco stage's either. The flow's final report reads both corners from one
+extraction, and the 10 ps hold margin of the global-route repair did not
+cover the difference on this pin.
+
 3 pipe_clk insertion and skew
 =============================
 
@@ -87,6 +157,28 @@ was in the flow; R9 is its first routed run. At global route R9 measured::
     ok    fclk     high      slow   1985 sinks  insertion   269 ps  skew   44 ps
     ok    fclk     high      fast   1985 sinks  insertion   177 ps  skew   33 ps
 
+Routed and extracted (``make check-clocks`` on 6_final), the same in low::
+
+    ok    pipe_clk high      slow   6449 sinks  insertion   312 ps  skew   40 ps, macros 278 to 310 ps
+    ok    pipe_clk high      fast   6449 sinks  insertion   223 ps  skew   26 ps, macros 201 to 220 ps
+    ok    fclk     high      slow   1985 sinks  insertion   252 ps  skew   41 ps, macros 248 to 252 ps
+    ok    fclk     high      fast   1985 sinks  insertion   158 ps  skew   31 ps, macros 155 to 158 ps
+
+A buffer now drives the switch's synchronizer flops from each PLL pin, so
+the switchover simulation ran again on R9's routed netlist with SDF
+(``make switch-netlist``). At the pipe_clk root the shortest pulses were
+0.5073 and 0.4927 ns at SS against steady-state pulses of the same length,
+and 0.5018 and 0.4981 ns at FF; the longest switch was 5.86 pll_b cycles
+against eight. The handshake and SDF faults were caught at both corners.
+
+===================================== ================ ================
+Figure (SS unless named)              R7               R9
+===================================== ================ ================
+pipe_clk insertion, skew, routed      414 ps, 84 ps    312 ps, 40 ps
+pipe_clk insertion, skew, FF          291 ps, 60 ps    223 ps, 26 ps
+fclk insertion, skew, routed          252 ps, 47 ps    252 ps, 41 ps
+===================================== ================ ================
+
 4 Clock pin slew
 ================
 
@@ -97,6 +189,8 @@ placement estimate, and splits a net whose driver is already BUFx16f or
 larger in two by the median of its sinks. R9's tree stage sized one buffer
 up and split one net; 15 nets stay over 50 ps on the estimate, all of them
 upper tree levels whose sinks are buffers, not register pins.
+
+The sign-off's clock slew items pass in high and low at every corner.
 
 5 Signal slew and fanout
 ========================
@@ -111,6 +205,8 @@ the stage's SDC::
     [INFO RSZ-0035] Found 658 fanout violations.
     [INFO RSZ-0038] Inserted 1102 buffers in 676 nets.
 
+The sign-off's electrical check passes: no pin over 320 ps at SS, TT or FF.
+
 6 Static IR drop
 ================
 
@@ -122,4 +218,16 @@ each, 300 and 288 points). On R7's database the ir check then read VDD
 1.98% and VSS 1.59% (signoff run --only ir). The segment currents of that
 run show the M6 to M7 vias as the largest step near the west edge (up to
 1.2 mA through one via stack), since M7 has one strap of each net every
-12.5 um; the grid itself is unchanged in R9.
+12.5 um; the grid itself is unchanged in R9. On R9 at the workload's
+97.2 mW the ir check passes with VDD 1.99% (13.9 mV) and VSS 1.59% (11.1 mV),
+so the margin on VDD is 0.01 points; denser M7 straps at the west edge are
+the next step if the power grows.
+
+============================== ================ ================
+Class (sign-off, SS)           R7               R9
+============================== ================ ================
+clock pin slew at TT           62.8 ps, 9 pins  pass
+signal slew                    0.385 ns, 78     pass
+IR drop VDD, VSS               2.41%, 2.30%     1.99%, 1.59%
+power at the workload          96.4 mW          97.2 mW
+============================== ================ ================

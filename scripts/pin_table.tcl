@@ -9,7 +9,7 @@ if {![info exists ::env(DPU_RUN)] || $::env(DPU_RUN) eq ""} {
     utl::error FLW 990 "set DPU_RUN to the run that made the database (for example R7)"
 }
 set run    $::env(DPU_RUN)
-set odb    [expr {[info exists ::env(DPU_ODB)] ? $::env(DPU_ODB) : "build/flow/results/6_pre_eco.odb"}]
+set odb    [expr {[info exists ::env(DPU_ODB)] ? $::env(DPU_ODB) : "build/flow/results/6_final.odb"}]
 set output [expr {[info exists ::env(DPU_PINS)] ? $::env(DPU_PINS) : "doc/integration_pins.rst"}]
 
 read_db $odb
