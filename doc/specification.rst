@@ -417,15 +417,15 @@ and takes their idle and done levels.
 7.3 Pixel streams
 -----------------
 
-============================== ================ =========================================
-Stream                         Signals          Notes
-============================== ================ =========================================
-u_unpack to u_vscale           lb_wr_en, lb_wr_addr[7:0], lb_wr_data[31:0], lb_wr_last   a row starts only when lb_row_free
-u_vscale to u_hscale           col_valid, col_data[37:0], col_last, col_credit           one credit per free input entry
-u_hscale to u_color            pix_valid, pix_data[37:0], pix_x[1:0], pix_y[1:0]           pix_issue pulses at issue
-u_color to u_blend             valid, data[37:0], x[1:0], y[1:0]                          fixed latency
-u_blend to u_pack and u_hist   valid, pixel[31:0]                                          dithered output pixel
-============================== ================ =========================================
+============================== ======================================================= ==================================
+Stream                         Signals                                                 Notes
+============================== ======================================================= ==================================
+u_unpack to u_vscale           lb_wr_en, lb_wr_addr[7:0], lb_wr_data[31:0], lb_wr_last a row starts only when lb_row_free
+u_vscale to u_hscale           col_valid, col_data[37:0], col_last, col_credit         one credit per free input entry
+u_hscale to u_color            pix_valid, pix_data[37:0], pix_x[1:0], pix_y[1:0]       pix_issue pulses at issue
+u_color to u_blend             valid, data[37:0], x[1:0], y[1:0]                       fixed latency
+u_blend to u_pack and u_hist   valid, pixel[31:0]                                      dithered output pixel
+============================== ======================================================= ==================================
 
 Pixel words inside the pipe are {A[1:0], R[11:0], G[11:0], B[11:0]}.
 

@@ -11,9 +11,18 @@ R7 ended SIGNOFF OPEN with shift hold and removal, clock pin slew, signal
 slew and static IR drop open, and its pipe_clk tree over its insertion and
 skew limits by the project's clock report. R9 puts every fix below into one
 run. It was built from a fresh clone with an empty build folder (``make eco``
-at commit 875c233, 8 threads), and the checks and the whole sign-off ran with
-``make signoff`` on that build. Each class below gives the tool's lines, the
-cause, the fix and the figures before and after.
+at commit 875c233, 8 threads, 2 h 38 min), and the checks and the whole
+sign-off ran on that build (runs/signoff_R9.rst). Each class below gives the
+tool's lines, the cause, the fix and the figures before and after. Setup
+stays met (+14.1 ps at SS in high and low); FF hold in high and low, +4.3 ps
+on R7, is -1.2 ps at one endpoint on R9 (section 2).
+
+Three classes close on R9 (pipe_clk insertion and skew, clock pin and signal
+slew, static IR drop) and removal in shift closes. Shift hold on the scan_in
+paths and the eco stage's routing stay open, each after two attempts (R7's
+post-route repair, then R9's stage after the tree and the reworked eco
+stage); their next fixes are given below. Not run on R9: the release run
+(``signoff run --release``).
 
 1 Shift hold and removal
 ========================

@@ -23,4 +23,7 @@ R6    b303c9b    routed      met (h, l)   0      scan -89 0         0, DRC ok 10
 R7    730d87a    global rt.  +26.4        0      +10.0 FF 0         not run   new grid, DFT port buffers
 R7    730d87a    routed      +28.2        0      scan -53 0         0, DRC ok 109,192 instances, 51.2%
 R8    57ecf6d    global rt.  +26.2        0      +9.2 FF  0         not run   pipe_clk trunk: 347 ps at GRT
+R9    875c233    shift       0.0          0      +7.7 FF  not run   not run   263 shift hold buffers, 1,102 fanout buffers
+R9    875c233    global rt.  +0.2         0      met      0         not run   pipe_clk 346 ps, 44 ps at GRT
+R9    875c233    routed      +14.1        0      -1.2 FF  0         0, 2 open 110,585 instances after eco, 51.8%
 ===== ========== =========== ============ ====== ======== ========= ========= ===========================
