@@ -459,10 +459,12 @@ of low mode or scan_shift.
 Each SPEF is extracted in its own corner's session. The kit has one set of
 extraction rules, so both files carry the same parasitics.
 
-The views of run R9 have not been written. On the database of run R7 the
-check printed VIEWS PASS with the figures below (the last row is the
-clock-to-output delay of axi_arvalid from fclk), and it rejected a LEF copy
-with a pin removed and a Liberty copy with an arc removed.
+The views of run R9 were written from the eco stage's database by ``make
+views`` at commit 0d68052. The check printed VIEWS PASS with the figures
+below (the last row is the clock-to-output delay of axi_arvalid from fclk),
+and it rejected a LEF copy with a pin removed and a Liberty copy with an arc
+removed. That database has the two opens of section 9 on pll_a and pll_b, so
+its GDS and SPEF are not fit for integration until they are closed.
 
 ========================== ==================== ====================
 Item                       SS                   FF
@@ -470,11 +472,8 @@ Item                       SS                   FF
 LEF pins                   804
 Liberty pins               804                  804
 Liberty arcs               1,014                1,014
-fclk to axi_arvalid        377.2 ps             219.5 ps
+fclk to axi_arvalid        389.7 ps             230.7 ps
 ========================== ==================== ====================
-
-The models of run R7 carry the tree of run R7, so their pipe_clk latencies
-are not those of section 2.1.
 
 9 Open items
 ============

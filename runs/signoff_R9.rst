@@ -40,6 +40,11 @@ check-clocks       pass   pipe_clk 312 ps / 40 ps at SS, 223 ps / 26 ps at FF; f
 check-slvt         pass   23.8% SLVT of 102,859 cells; a 5% limit fails as it must
 ================== ====== ================================================================
 
+``make views`` on the same build wrote the hand-off views from 6_final and
+its check printed VIEWS PASS (804 pins in the LEF and both Liberty models,
+1,014 arcs each, fclk to axi_arvalid 389.7 ps at SS and 230.7 ps at FF); the
+damaged LEF and Liberty copies were rejected.
+
 2 Whole sign-off run
 ====================
 
