@@ -105,4 +105,15 @@ over 29 endpoints; FF hold -1.2 ps).
 The pending rows were then brought up to the run (commit 0d68052) and the
 whole run was repeated on the same build:
 
-SECOND_RUN
+::
+
+    PASS  clocks       21 of 21 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF OPEN dpu (not signed off): 26 passed; open: routing, lvs, parasitics, slack; not applicable: frozen, antenna, rebuilt, levels
+
+It took 40 minutes. Every miss of the second run stands under a pending row,
+and its figures equal the first run's (record passes against
+runs/signoff.csv). Not run: ``signoff run --release``, and with it the two
+layout faults.
