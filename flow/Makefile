@@ -41,11 +41,11 @@ FLOORPLAN_INPUTS := outline.tcl floorplan.tcl pins.tcl macros.tcl tapcell.tcl pd
                     scan_replace.tcl
 PLACE_INPUTS     := scan_stitch.tcl pre_resize.tcl post_resize.tcl
 CTS_INPUTS       := pre_cts.tcl post_cts.tcl
-SHIFT_INPUTS     := shift.tcl mode_check.tcl $(PROJECT)/constraints/scan_shift.sdc \
+SHIFT_INPUTS     := shift.tcl mode_check.tcl liberty_icg.tcl $(PROJECT)/constraints/scan_shift.sdc \
                     $(PROJECT)/constraints/high.sdc $(PROJECT)/constraints/low.sdc
 ROUTE_INPUTS     :=
 FINAL_INPUTS     := pre_final.tcl
-ECO_INPUTS       := eco_setup.tcl eco.tcl $(PROJECT)/constraints/scan_shift.sdc \
+ECO_INPUTS       := eco_setup.tcl eco.tcl liberty_icg.tcl $(PROJECT)/constraints/scan_shift.sdc \
                     $(PROJECT)/constraints/high.sdc
 
 # ----------------------------------------------------------------------------

@@ -18,6 +18,8 @@
 # bound by set_max_delay.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# ICG clock arcs without the scan-enable condition (see liberty_icg.tcl)
+source $::env(PROJECT_DIR)/flow/liberty_icg.tcl
 
 file copy -force $::env(PROJECT_DIR)/constraints/scan_shift.sdc $::env(RESULTS_DIR)/eco_scan_shift.sdc
 load_design 6_pre_eco.odb eco_scan_shift.sdc
@@ -53,6 +55,7 @@ proc report_slack {label} {
     }
 }
 
+::dpu_lib::check_scan_endpoints slow
 report_slack before
 
 # ----------------------------------------------------------------------------

@@ -17,6 +17,8 @@
 # routing had left it at +0.2 ps on the global-route estimate.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# ICG clock arcs without the scan-enable condition (see liberty_icg.tcl)
+source $::env(PROJECT_DIR)/flow/liberty_icg.tcl
 
 set ::clock_tree_built 1
 file copy -force $::env(PROJECT_DIR)/constraints/high.sdc $::env(RESULTS_DIR)/eco_high.sdc

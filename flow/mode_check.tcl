@@ -4,6 +4,8 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# ICG clock arcs without the scan-enable condition (see liberty_icg.tcl)
+source $::env(PROJECT_DIR)/flow/liberty_icg.tcl
 
 # The shift repair may only add delay where the functional modes can afford
 # it. This session reads one functional mode's constraints on the repaired

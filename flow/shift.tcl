@@ -4,6 +4,8 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# ICG clock arcs without the scan-enable condition (see liberty_icg.tcl)
+source $::env(PROJECT_DIR)/flow/liberty_icg.tcl
 
 # In shift scan_clk enters all three trees, so the paths between them, from
 # the scan inputs and into the reset synchronizers get hold and removal
@@ -38,6 +40,7 @@ proc report_slack {label} {
     }
 }
 
+::dpu_lib::check_scan_endpoints slow
 report_slack before
 report_check_types -max_slew -max_capacitance -violators
 
@@ -45,9 +48,11 @@ report_check_types -max_slew -max_capacitance -violators
 # Repair
 # ----------------------------------------------------------------------------
 
-# The margin covers the gap between the placement estimate and sign-off's
-# extraction on these paths (up to 25 ps on the first routed databases).
-repair_timing -hold -hold_margin 25 -verbose
+# The margin covers the gap between the placement estimate and the routed
+# extraction on these paths (15 to 20 ps on R10, whose eco stage read
+# +23.2 ps at SS where this stage had left +42.7), and the typical corner,
+# which the flow does not time and the sign-off does.
+repair_timing -hold -hold_margin 35 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
