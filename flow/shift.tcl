@@ -52,7 +52,47 @@ report_check_types -max_slew -max_capacitance -violators
 # extraction on these paths (15 to 20 ps on R10, whose eco stage read
 # +23.2 ps at SS where this stage had left +42.7), and the typical corner,
 # which the flow does not time and the sign-off does.
-repair_timing -hold -hold_margin 35 -verbose
+set margin 35
+repair_timing -hold -hold_margin $margin -verbose
+
+# The resizer stops short on some scan_in paths (R11's first trial: two
+# first flops of a chain left at -5.3 ps at the fast corner, RSZ-0064, with
+# two hold buffers each and no dont_touch on the path). A scan input is
+# read only in shift, so delay in front of it costs no functional path:
+# each scan input still under the margin at either corner gets one more
+# buffer in front of it, round by round, until none is left.
+proc short_scan_inputs {margin} {
+    set pins {}
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -corner $corner -path_delay min -slack_max [expr {$margin - 0.001}] \
+                          -group_path_count 1000000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin lib_pin_name] eq "SI"} {
+                dict set pins [get_full_name $pin] [get_property $path slack]
+            }
+        }
+    }
+    return $pins
+}
+set added 0
+for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set short [short_scan_inputs $margin]
+    if {![dict size $short]} {
+        break
+    }
+    dict for {name slack} $short {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+            -buffer_name shift_hold_${round}_$added
+        incr added
+    }
+    utl::info FLW 985 [format "round %d: %d scan inputs under the %d ps margin, one buffer each" \
+        $round [dict size $short] $margin]
+}
+if {[dict size [short_scan_inputs 0]]} {
+    utl::error FLW 986 "scan inputs still miss hold after $added buffers in front of them"
+}
+utl::info FLW 987 "$added buffers put in front of scan inputs after the resizer"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
