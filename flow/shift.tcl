@@ -48,26 +48,38 @@ report_check_types -max_slew -max_capacitance -violators
 # Repair
 # ----------------------------------------------------------------------------
 
-# The margin covers the gap between the placement estimate and the routed
-# extraction on these paths (15 to 20 ps on R10, whose eco stage read
-# +23.2 ps at SS where this stage had left +42.7), and the typical corner,
-# which the flow does not time and the sign-off does.
-set margin 35
+# Margins from R10, whose tree and chains this stage's inputs share: the
+# hold slack of each of the 9,145 scan inputs on the placement estimate
+# (this stage) against the routed extraction (sign-off's parasitics), both
+# with these libraries. Paths between registers lost at most 19 ps to
+# routing (0.1% of them more than 15.6 ps at SS, 13.2 ps at FF); paths
+# from a scan_in port to the first flop of a chain, whose wires are long,
+# lost up to 47.9 ps. Functional D inputs between the trees (the FIFO
+# pointer synchronizers) lost at most 7 ps. A 35 ps margin for all gave
+# 14,212 buffers on R11's first trials, most of them on chain links that
+# the routed view would have passed.
+set margin      20
+set port_margin 55
 repair_timing -hold -hold_margin $margin -verbose
 
-# The resizer stops short on some scan_in paths (R11's first trial: two
-# first flops of a chain left at -5.3 ps at the fast corner, RSZ-0064, with
-# two hold buffers each and no dont_touch on the path). A scan input is
-# read only in shift, so delay in front of it costs no functional path:
-# each scan input still under the margin at either corner gets one more
-# buffer in front of it, round by round, until none is left.
-proc short_scan_inputs {margin} {
+# The resizer stops short on some paths (R11's first trial: two first flops
+# of a chain left at -5.3 ps at the fast corner, RSZ-0064, with two hold
+# buffers each and no dont_touch on the path), and it knows one margin only.
+# A scan input is read only in shift, so delay in front of it costs no
+# functional path: each scan input under its margin at either corner (the
+# port margin where the path starts at a port) gets one more buffer in
+# front of it, round by round.
+proc short_scan_inputs {margin port_margin} {
     set pins {}
     foreach corner {slow fast} {
-        foreach path [find_timing_paths -corner $corner -path_delay min -slack_max [expr {$margin - 0.001}] \
+        foreach path [find_timing_paths -corner $corner -path_delay min \
+                          -slack_max [expr {$port_margin - 0.001}] \
                           -group_path_count 1000000 -endpoint_path_count 1] {
             set pin [get_property $path endpoint]
-            if {[get_property $pin lib_pin_name] eq "SI"} {
+            if {[get_property $pin lib_pin_name] ne "SI"} continue
+            set start [get_property $path startpoint]
+            set limit [expr {[get_property $start is_port] ? $port_margin : $margin}]
+            if {[get_property $path slack] < $limit} {
                 dict set pins [get_full_name $pin] [get_property $path slack]
             }
         }
@@ -75,9 +87,9 @@ proc short_scan_inputs {margin} {
     return $pins
 }
 set added 0
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
     estimate_parasitics -placement
-    set short [short_scan_inputs $margin]
+    set short [short_scan_inputs $margin $port_margin]
     if {![dict size $short]} {
         break
     }
@@ -86,10 +98,11 @@ for {set round 1} {$round <= 8} {incr round} {
             -buffer_name shift_hold_${round}_$added
         incr added
     }
-    utl::info FLW 985 [format "round %d: %d scan inputs under the %d ps margin, one buffer each" \
-        $round [dict size $short] $margin]
+    utl::info FLW 985 [format "round %d: %d scan inputs under their margin, one buffer each" \
+        $round [dict size $short]]
 }
-if {[dict size [short_scan_inputs 0]]} {
+estimate_parasitics -placement
+if {[dict size [short_scan_inputs 0 0]]} {
     utl::error FLW 986 "scan inputs still miss hold after $added buffers in front of them"
 }
 utl::info FLW 987 "$added buffers put in front of scan inputs after the resizer"
@@ -98,5 +111,10 @@ check_placement -verbose
 estimate_parasitics -placement
 
 report_slack after
+foreach corner {slow fast} {
+    if {[worst $corner min] < 0} {
+        utl::error FLW 988 "shift hold is negative at the $corner corner after the repair"
+    }
+}
 
 orfs_write_db $::env(RESULTS_DIR)/4_2_shift.odb
