@@ -98,8 +98,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# Slew and load left over after extraction
-repair_design -slew_margin 15 -cap_margin 10
+# Slew and load left over after extraction. The margins of the placement
+# stages (15% and 10%) cover the estimate's error; this session reads the
+# routed extraction, whose SPEF has the sign-off's nets and values (R10:
+# 105,261 nets, one extractor and rule file), so 5% is kept. R11's first
+# eco trial repaired at 15%: two buffers for one u_blend net at 272.4 ps
+# (limit 320 ps), and the detailed route of those 16 nets left 249 markers
+# after its first iteration (metal spacing on M1 and M2, as on R7 and R10),
+# so the trial was stopped.
+repair_design -slew_margin 5 -cap_margin 5
 
 # Hold and removal in shift, at both corners, where this session's view is
 # negative. R9 and R10 repaired to a 25 ps margin, and on R10 the 22 hold
