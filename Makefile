@@ -68,10 +68,13 @@ xcheck:
 
 # Resets in mid-frame, in the first cycle after release, at minimum length
 # from random states, and across every clock-edge interval of two
-# handshakes and the source FIFO's pointers; planted faults must be caught
+# handshakes and the source FIFO's pointers; planted faults must be caught.
+# Seed 687427203 puts a pclk reset early in a HIST_CLEAR, the case that the
+# settle step first got wrong.
 resets:
 	tests/resets/run.sh --bad
 	tests/resets/run.sh
+	tests/resets/run.sh --seed=687427203
 
 # ----------------------------------------------------------------------------
 # Flow stages

@@ -1193,6 +1193,11 @@ module resets_tb;
         end
     endtask
 
+    // A pclk reset does not stop a table access on the pipe side, and STATUS
+    // does not show one, so a HIST_CLEAR can run on for 256 pipe_clk cycles
+    // after STATUS reads idle. The limit is that length at pll_b, with margin.
+    localparam real TABLE_DRAIN = 264.0 * (PLL_B_HIGH + PLL_B_LOW);
+
     // Wait until no domain is busy or in reset. At that point every AXI
     // transaction has ended, and nothing new may follow.
     task automatic settle(input string what, input bit flushed);
@@ -1211,6 +1216,14 @@ module resets_tb;
                 if (reads_open(0) != 0 || writes_open(0) != 0)
                     fail($sformatf("%0s: idle with %0d read bursts and %0d writes open", what, reads_open(0),
                                    writes_open(0)));
+                // Table access left running by a pclk reset
+                deadline = $realtime + TABLE_DRAIN;
+                while (dut.u_pipe_ctrl.tbl_busy !== 1'b0 && $realtime < deadline)
+                    wait_pclk(1);
+                if (dut.u_pipe_ctrl.tbl_busy !== 1'b0)
+                    fail($sformatf("%0s: pipe side still in a table access %0.1f ns after STATUS read idle", what,
+                                   TABLE_DRAIN));
+
                 ar_before = ar_total;
                 aw_before = aw_total;
                 wait_pclk(4);
