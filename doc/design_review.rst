@@ -106,17 +106,17 @@ the pipe side's table busy level are each caught.
        pll_b; matched scan_clk delays; lockup latches.
      - scan_shift constraints and the early sign-off run; scan flush
        simulation (tests/scan); sign-off timing in scan_shift on the
-       routed database of R10 (removal met at SS, TT and FF; hold open:
-       scan_in paths -42.9 ps at SS, -33.4 ps at FF, and FIFO pointer
-       synchronizers between the trees -19.4 ps at FF; R9: -86.2 ps at SS)
+       routed database of R11 (hold and removal met at SS, TT and FF: hold
+       +9.6 ps at SS, +6.7 ps at FF; R10: -42.9 ps at SS, -33.4 ps at FF;
+       R9: -86.2 ps at SS)
    * - DR-10
      - pipe_clk insertion from the corner root is about 450 ps against 350.
      - serious
      - Spine of buffers on upper layers to one tap per region, unit clock
        gates at the taps; a trial tree on the first floorplan.
      - clock report script (scripts/clock_report.tcl) on the routed and
-       extracted database of R10: 308 ps and 40 ps of skew at SS, 223 ps
-       and 30 ps at FF, in high and low (R9: 312 ps; R5: 413 ps)
+       extracted database of R11: 307 ps and 40 ps of skew at SS, 223 ps
+       and 32 ps at FF, in high (R10: 308 ps; R9: 312 ps; R5: 413 ps)
    * - DR-11
      - Macros clocked early use the skew budget and still need hold repair at
        FF.
@@ -125,8 +125,9 @@ the pipe side's table busy level are each caught.
        inputs; register file write masks tied high.
      - tree stage of R5 (FF hold +8.2 ps after repair, macro clock pins on
        their own leaf buffers); sign-off hold at FF in high and low on
-       R10 (met; R9: one SI endpoint at -1.2 ps); clock report of R10
-       (macro clock pins 274 to 298 ps against 308 ps of insertion at SS)
+       R11 (met, +9.7 ps; R9: one SI endpoint at -1.2 ps); clock report of
+       R11 (macro clock pins 273 to 299 ps against 307 ps of insertion at
+       SS)
    * - DR-12
      - An fclk root at the south-east corner runs 358 um before any fanout.
      - serious
@@ -237,9 +238,10 @@ runs that followed are named in the last column.
      - SLVT chains sized for both corners; shift hold and removal repaired
        in a stage of its own after the tree, against the scan_shift
        constraints alone.
-     - sign-off slack in scan_shift at SS and FF (runs R9 and R10: the
+     - sign-off slack in scan_shift at SS and FF (runs R9 to R11: the
        paths between the trees met on R9; on R10 the FIFO pointer
-       synchronizers miss by up to 19.4 ps at FF, open)
+       synchronizers missed by up to 19.4 ps at FF, which the flow did not
+       see (section 4); on R11 every shift path meets hold, +6.7 ps at FF)
    * - R-2
      - The ECO stage is outside ``make signoff`` and does not route clean
        (230 markers).
@@ -247,21 +249,22 @@ runs that followed are named in the last column.
      - Clock nets keep their wires in the ECO, clock leaves are sized in
        the tree stage, and the stage fails on any marker; ``make signoff``
        runs it and sign-off reads its database.
-     - ``make signoff`` from a fresh clone (runs R9 and R10; on R10 the
+     - ``make signoff`` from a fresh clone (runs R9 to R11; on R10 the
        stage's 22 hold buffers left 182 markers, so it now routes only
-       what its own view finds negative, section 4)
+       what its own view finds negative, section 4; on R11 it added no
+       cell and routed no net)
    * - R-3
      - IR drop of 2.41% at a west-edge FIFO macro with one feed point a bump.
      - serious
      - Each bump is modelled as the M9 strap points under its 16 um pad at
        the stated 50 um pitch (scripts/bump_sources.tcl).
-     - sign-off ir (R7: 1.98% VDD, 1.59% VSS with the pads; runs R9 and
-       R10: 1.99% and 1.59%)
+     - sign-off ir (R7: 1.98% VDD, 1.59% VSS with the pads; runs R9 to
+       R11: 1.99% and 1.59%)
    * - R-4
      - A u_rd select drives 130 loads through one BUFx10 (385 ps of slew).
      - serious
      - Fanout limit of 32 in the flow.
-     - sign-off electrical (runs R9 and R10)
+     - sign-off electrical (runs R9 to R11)
    * - R-5
      - A PLL output that stops high cannot be switched away from.
      - serious
@@ -304,7 +307,11 @@ it has since been fixed.
        level read low (specification section 6.2).
      - reset testbench (table access after pclk_rst_n during HIST_CLEAR),
        which failed before the fix and passes after it at seeds 1 to 4; its
-       planted fault ``busy`` (the wait left out) is caught
+       planted fault ``busy`` (the wait left out) is caught. The testbench's
+       own settle step then failed at seed 687427203 (R11): it expected the
+       pipe side idle four pclk cycles after STATUS read idle, while the
+       clear runs on for up to 256 pipe_clk cycles; it now waits for the
+       busy level (commit 5ac5553), and ``make resets`` runs that seed too
    * - The switch needs CLKSEL to stay put for about 6 ns; a select that
        flips back while both enables are off can enable both sides.
      - minor
@@ -336,22 +343,52 @@ it has since been fixed.
    * - The eco stage cannot add cells to the routed database reliably: on
        R10 its 22 hold buffers stopped the detailed route on DRT-1231, and
        after the retry 182 markers were left, most of them clock nets
-       against VDD and VSS on M1 and M2 (R7 showed the same).
+       against VDD and VSS on M1 and M2 (R7 showed the same); on R11 two
+       slew buffers and 16 nets rerouted read 249 markers after the
+       router's first iteration (184 metal spacing on M1 and M2), and the
+       trial was stopped.
      - serious
      - The stage now routes nothing unless its own view finds a negative
-       hold slack, and takes only Vt swaps for setup, which keep the wires.
-       Repairing in the database before routing, or destroying every wire
-       and routing again from the guides, are the next steps; neither is
-       built.
-     - run R10 (runs/R10_closure.rst, section 3)
-   * - The flow's view of shift hold differs from the sign-off's by 30 to
+       hold slack or a slew over 5% under the limit, and takes only Vt
+       swaps for setup, which keep the wires. Shift hold is now repaired
+       before routing (R11), so the stage added nothing there. The cause of
+       the markers is not found; destroying every wire and routing again
+       from the guides is not built.
+     - runs R10 and R11 (runs/R10_closure.rst, section 3;
+       runs/R11_closure.rst, section 3)
+   * - The flow's view of shift hold differed from the sign-off's by 30 to
        65 ps on the scan_in paths and the FIFO pointer synchronizers
        between the trees (R10 before the eco stage: +23.2 ps at SS and
        +10.7 ps at FF in the flow's view, -42.9 ps and -33.4 ps in the
        sign-off's).
      - serious
-     - Cause not found. Candidates: the port budget's reference register,
-       which each view chooses on its own parasitics, and the single SPEF
-       that the flow reads for both corners. The misses stand on the
-       pending list.
-     - run R10 (runs/R10_closure.rst, section 2)
+     - Cause found after R10 and fixed in the flow (commit 0ea9304): the
+       kit's ICG delay arc (CLK to GCLK) carries the condition
+       ``(ENA) + (!ENA * SE)``; with scan_en held at 1 OpenSTA then passes
+       no clock through the unit gates, so the flow's shift view had hold
+       paths at 244 of the 9,145 scan inputs. The sign-off times the gates
+       unconditionally. The stages that time the sign-off modes now read
+       run-time copies of the SEQ libraries without that condition
+       (flow/liberty_icg.tcl) and fail unless every connected scan input
+       has a hold path (FLW-0984, seen to fail on the kit's libraries: 244
+       of 9,145). With the copies, R10's routed database reads -42.6 ps at
+       SS and -30.5 ps at FF in a session of the flow's kind, against the
+       sign-off's -42.9 ps and -33.4 ps.
+     - run R10 and the R11 trials (runs/R11_closure.rst, section 1)
+   * - The flow times two corners (SS and FF); the sign-off also times TT.
+       The shift stage's margins (20 ps between registers, 55 ps from the
+       scan_in ports) were set from SS and FF figures of R10.
+     - minor
+     - On R11 shift hold at TT (+9.5 ps) lies between SS (+9.6 ps) and FF
+       (+6.7 ps); nothing in the flow would show a TT-only miss before the
+       sign-off does.
+     - run R11 (runs/R11_closure.rst, section 4)
+   * - The run-time library copies of flow/liberty_icg.tcl are written into
+       the build's objects folder by each session that reads them; two
+       sessions started at the same moment on the same folder can collide
+       on the temporary file (seen once with two diagnostic sessions outside
+       the flow, which stopped with an error).
+     - minor
+     - The flow runs these sessions one after another; a collision stops
+       the session with an error and does not leave a wrong library.
+     - diagnostic sessions of R11 (reasoning and one failed session)

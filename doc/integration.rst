@@ -15,12 +15,14 @@ register bus over APB on the west edge. The port behaviour and the registers
 are given in the interface document (*aurichalcite-dpu interface*) and the
 design in the specification (*aurichalcite-dpu composition engine*).
 
-Each measured figure below names the run that made it. Run R10 was built
-from a fresh clone with an empty build folder by ``make signoff``; its
-checks and sign-off ran at commit 0e37cb1 on that build. The sign-off reads
-the eco stage's database (6_final). Run R10 is **not signed off**, and the
-misses that remain are the open items of section 9. A figure of an earlier
-run is kept only where R10 did not measure it again, and says so.
+Each measured figure below names the run that made it. Run R11 is the
+build of run R10 (a fresh clone with an empty build folder, ``make
+signoff``) run again from the shift stage on with the flow's shift view
+corrected: its flow stages ran at commit 46f44fa, and its checks and
+sign-off at commit ed4cc68 on that build. The sign-off reads the eco
+stage's database (6_final). Section 9 gives the sign-off's verdict on run
+R11. A figure of an earlier run is kept only where R11 did not measure it
+again, and says so.
 
 1 Outline and pins
 ==================
@@ -37,7 +39,7 @@ fclk_rst_n east of the middle, and the AXI write master's pins in the east
 half. The APB slave, irq, pclk, pclk_rst_n, pipe_rst_n and the DFT ports are
 on the west edge. Signals use M1 to M7, and M8 and M9 carry only the grid.
 The tables of this section are written from the eco stage's database of
-run R10 by ``DPU_RUN=R10 openroad -exit -no_init scripts/pin_table.tcl``,
+run R11 by ``DPU_RUN=R11 openroad -exit -no_init scripts/pin_table.tcl``,
 which reads build/flow/results/6_final.odb by default. The pins are those of
 run R7, except pll_a and pll_b, which R10 moved by 20 nm and 8 nm onto the
 routing tracks of M4 and M5.
@@ -70,24 +72,24 @@ or pll_b from the CLKSEL register. The switch and a scan clock mux after it
 sit at the PLL corner and form the pipe_clk root. The fclk root is a scan
 clock mux at the fclk pin, and the pclk root one at the west edge. Insertion
 is measured from the clock pin, through the switch and the mux for pipe_clk,
-to every register and macro clock pin. The figures of run R10 on the routed
+to every register and macro clock pin. The figures of run R11 on the routed
 database with its extraction are given below, against the limits of 350 ps
 of insertion and 80 ps of skew.
 
 ========= ====== ====== ====== ============== ========= ==============
 Clock     Mode   Corner Sinks  Insertion (ps) Skew (ps) Within limits
 ========= ====== ====== ====== ============== ========= ==============
-pipe_clk  high   SS     6,450  308            40        yes
-pipe_clk  high   FF     6,450  223            30        yes
-pipe_clk  low    SS     6,450  307            40        yes
-pipe_clk  low    FF     6,450  222            30        yes
-fclk      high   SS     1,985  250            40        yes
-fclk      high   FF     1,985  158            31        yes
-fclk      low    SS     1,985  250            40        yes
-fclk      low    FF     1,985  158            31        yes
+pipe_clk  high   SS     6,450  307            40        yes
+pipe_clk  high   FF     6,450  223            32        yes
+pipe_clk  low    SS     6,450  306            40        yes
+pipe_clk  low    FF     6,450  222            32        yes
+fclk      high   SS     1,985  253            42        yes
+fclk      high   FF     1,985  160            32        yes
+fclk      low    SS     1,985  253            42        yes
+fclk      low    FF     1,985  160            32        yes
 ========= ====== ====== ====== ============== ========= ==============
 
-The pipe_clk macro clock pins of run R10 see 274 to 298 ps at SS. The clock
+The pipe_clk macro clock pins of run R11 see 273 to 299 ps at SS. The clock
 report does not measure the pclk tree.
 
 2.2 Modes
@@ -135,7 +137,7 @@ is asserted and for two pclk cycles after its release, CLKSEL reads 0 and a
 write to it has no effect. A value written while the pipe domain is in reset
 or pipe_clk is stopped is held and taken by the switch as soon as it can run.
 
-The switchover simulation of the routed netlist of run R10 with SDF made 257
+The switchover simulation of the routed netlist of run R11 with SDF made 257
 switches in each direction and hit all 64 phase cells between the sources in
 each. Its results at the pipe_clk root are listed below. At both corners the
 shortest pulses equal the steady-state pulses at the same node. The
@@ -185,7 +187,7 @@ steps:
    0. START and table accesses are refused with PSLVERR until then.
 
 The bench run ``clkswitch`` and the switchover simulations on the RTL and on
-the routed netlist of run R10 (SS and FF) cover this recovery with pll_a
+the routed netlist of run R11 (SS and FF) cover this recovery with pll_a
 stopped low.
 
 4 Resets
@@ -295,7 +297,7 @@ scan_en also opens every clock gate. The kit's scan flop has only an
 inverting output, so a chain of odd length delivers the complement of what
 entered it.
 
-The chains are listed below as the stitching report of run R10 gives them.
+The chains are listed below as the stitching report of run R11 gives them.
 Chain i runs from scan_in[i] to scan_out[i], and the chains are numbered
 from the south, as their pins are (section 1).
 
@@ -322,38 +324,30 @@ Chain Clock     Length   Output
 
 The chains hold 9,145 scan flops in all, and the longest has 644, so a full
 load takes 644 scan_clk cycles (6.44 us at 100 MHz). The scan flush
-simulation of the routed netlist of run R10 traced the same sixteen chains
+simulation of the routed netlist of run R11 traced the same sixteen chains
 and 9,145 scan flops, every one of them on a chain, and passed on all
 sixteen (SCAN PASS 16 chains).
 
-Shift timing is not closed on run R10. Setup and removal are met at SS, TT
-and FF, but hold misses at every corner, as listed below: on the paths from
-the scan_in ports to the first flop of a chain, and at FF also on the FIFO
-pointer synchronizers between the trees (worst -19.4 ps). The worst SS path
-runs from scan_in[3] to u_regs/cfg_csc2_m[18]/SI. The scan_shift
-constraints give scan_in a minimum input delay of 0 from the register
-nearest the mean scan_clk arrival; a minimum delay larger by the figures
-below would meet hold on the scan_in paths. The synchronizer misses lie
-inside the block and do not depend on the tester.
+Shift timing is closed on run R11: setup, hold and removal are met at SS,
+TT and FF, as listed below. The scan_shift constraints give scan_in a
+minimum input delay of 0 from the register nearest the mean scan_clk
+arrival, and the hold slack on the scan_in paths counts from it. The shift
+stage gives the paths from the scan_in ports a 55 ps hold margin on the
+placement estimate (runs/R11_closure.rst, section 2).
 
-====== ================= =========
-Corner Worst hold slack  Endpoints
-====== ================= =========
-SS     -42.9 ps          12
-TT     -32.2 ps          25
-FF     -33.4 ps          47
-====== ================= =========
+====== ================= ================= =================
+Corner Worst hold slack  Worst removal     Worst setup
+====== ================= ================= =================
+SS     +9.6 ps           +139.9 ps         +243.7 ps
+TT     +9.5 ps           +78.5 ps          +315.2 ps
+FF     +6.7 ps           +44.1 ps          +353.9 ps
+====== ================= ================= =================
 
-The scan_clk delay chains to the fclk and pclk roots were matched against the
-pipe root in the tree stage. The global-route repair then buffered the long
-scan_clk wire to the pipe root, so the pipe trees now see scan_clk earlier
-than at the match, and the scan_in budget, which follows the mean arrival, is
-left early for the pclk registers.
-
-For integration, hold on scan_in is short by up to 86 ps at SS. Until it is
-closed, a tester that shifts at the stated scan_clk must delay scan_in by at
-least the miss at its corner, beyond the minimum input delay of 0 in
-section 5.
+The worst hold path at every corner runs from u_fab_ctrl/fclk_done to the
+pclk synchronizer u_regs/u_sync/stage1[3], between the trees. A tester
+that shifts at the stated scan_clk meets the block's scan_in hold with a
+minimum input delay of 0 from that reference; run R10 still missed it by up
+to 42.9 ps at SS.
 
 7 Power
 =======
@@ -399,7 +393,7 @@ The block's share of the static drop is 2% of the supply on each rail (14.0
 mV at 0.70 V), counted from the M9 straps under the pads to the pins of the
 cells and macros. The drop in the package, the bumps and any chip grid above
 M9 belongs to the chip's budget and adds to the block's. With the pads of
-section 7.2, run R10 drops 1.99% (13.9 mV) on VDD, at the source FIFO's lane 0
+section 7.2, run R11 drops 1.99% (13.9 mV) on VDD, at the source FIFO's lane 0
 macro on the west edge (8.3, 168.9 um), and 1.59% (11.1 mV) on VSS, at the
 workload power of section 7.4. With one feed point a bump, run R7 dropped
 2.41% and 2.30%.
@@ -407,10 +401,10 @@ workload power of section 7.4. With one feed point a bump, run R7 dropped
 7.4 Power and currents
 ----------------------
 
-The sign-off's power check on run R10 gave 97.6 mW at TT for the bench's
+The sign-off's power check on run R11 gave 97.65 mW at TT for the bench's
 sustained workload (bench run ``workload``). The SRAM macros have only a
 typical model, so each is charged the fixed power below (specification,
-section 9.1), which the 97.6 mW includes. The currents are at the 0.70 V
+section 9.1), which the 97.65 mW includes. The currents are at the 0.70 V
 supply of the IR analysis.
 
 =================== ===== ========== =========== ============ =============
@@ -420,7 +414,7 @@ fakeram7_256x32     9     1.5 mW     13.5 mW     2.14 mA      19.3 mA
 fakeregfile_64x64   10    1.0 mW     10.0 mW     1.43 mA      14.3 mA
 fakeram_32x46       2     0.5 mW     1.0 mW      0.71 mA      1.4 mA
 all macros          21               24.5 mW                  35.0 mA
-block, R10 workload                  97.6 mW                  139.4 mA
+block, R11 workload                  97.65 mW                 139.5 mA
 =================== ===== ========== =========== ============ =============
 
 The power and current figures are estimates, because the macros are charged
@@ -462,11 +456,11 @@ of low mode or scan_shift.
 Each SPEF is extracted in its own corner's session. The kit has one set of
 extraction rules, so both files carry the same parasitics.
 
-The views of run R10 were written from the eco stage's database by ``make
-views`` at commit 0e37cb1. The check printed VIEWS PASS with the figures
+The views of run R11 were written from the eco stage's database by ``make
+views`` at commit ed4cc68. The check printed VIEWS PASS with the figures
 below (the last row is the clock-to-output delay of axi_arvalid from fclk),
 and it rejected a LEF copy with a pin removed and a Liberty copy with an arc
-removed. The database is not signed off (section 9).
+removed. Section 9 gives the database's sign-off verdict.
 
 ========================== ==================== ====================
 Item                       SS                   FF
@@ -474,7 +468,7 @@ Item                       SS                   FF
 LEF pins                   804
 Liberty pins               804                  804
 Liberty arcs               1,014                1,014
-fclk to axi_arvalid        381.4 ps             229.5 ps
+fclk to axi_arvalid        387.0 ps             232.2 ps
 ========================== ==================== ====================
 
 9 Open items

@@ -29,4 +29,7 @@ R9    875c233    routed      +14.1        0      -1.2 FF  0         0, 2 open 11
 R10   d878417    shift       +0.3         0      +10.9 FF not run   not run   241 shift hold buffers, scan_clk strings
 R10   d878417    global rt.  +0.2         0      +14.8 FF 0         not run   shift hold +33.3 SS, +21.5 FF (flow view)
 R10   0e37cb1    routed      +16.3        0      +7.0 FF  0         0         eco: 1 Vt swap, 112,143 instances
+R11   67d7e78    shift       +0.2         0      +15.4 FF not run   not run   4,844 shift hold buffers (shift view corrected)
+R11   67d7e78    global rt.  +0.4         0      met      0         not run   214 setup endpoints repaired, 3 hold buffers
+R11   46f44fa    routed      +13.4        0      +9.7 FF  0         0         eco: 1 Vt swap; shift hold +6.7 FF
 ===== ========== =========== ============ ====== ======== ========= ========= ===========================
