@@ -87,3 +87,96 @@ crossings, parasitics, electrical, slack, corners, lvs, macros, power,
 exceptions, clocks, constrained, sdc and ir) when its process was ended
 after 49 minutes in place of the other run's, by a wrong process id. Both
 were started again at commit 5ac5553.
+
+3 Runs at commit 5ac5553
+========================
+
+``make signoff`` at commit 5ac5553 ran on the same build (every flow stage
+up to date by its input hash). Its own checks all passed (switch-netlist,
+xcheck, scan, check-floorplan, check-clocks and check-slvt as in section
+1; resets at seeds 578727684 with the planted faults, 347429979 and
+687427203), and its whole sign-off run ended::
+
+    SIGNOFF PASS dpu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+It took 69 minutes (own checks 16, sign-off 52). ``signoff run
+signoff/dpu.toml --release`` on the same build started at 09:42 and ended
+after 67 minutes at 10:50, beside ``make signoff`` for all but its first
+minute, and ended::
+
+    SIGNOFF PASS dpu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every check ran; none was left out. The faults check caught all four
+project faults: the bypassed switch handshake (SWITCH FAIL), the unreset
+irq flop (XCHECK FAIL), and the two release-only layout faults, eight
+buffers after the fclk root (the clock report's fclk line fails) and one
+scan flop's SI moved to its own D net (SCAN FAIL 1 of 16 chains). The
+release run notes that its copies of the project leave out 56 built files
+over 1 MB, the project being over 3 GB.
+
+The table gives the release run's checks with their times.
+
+============ ====== ========
+Check        Result Time (s)
+============ ====== ========
+lock         pass          0
+design       pass         73
+bench        pass        100
+coverage     pass         88
+mutants      pass       2858
+gatesim      pass       3705
+size         pass         57
+equiv        pass        181
+rtl          pass       3051
+structure    pass         67
+crossings    pass        270
+frozen       n/a           0
+placement    pass         44
+macros       pass        321
+grid         pass        263
+routing      pass       2931
+antenna      n/a          28
+power        pass        905
+ir           pass       2564
+drc          pass       2747
+lvs          pass        421
+corners      pass        364
+parasitics   pass        353
+slack        pass        363
+clocks       pass       1418
+electrical   pass        355
+sdc          pass       1420
+constrained  pass       1420
+exceptions   pass       1417
+rebuilt      n/a           0
+levels       n/a           0
+goals        pass          0
+faults       pass        333
+record       pass          0
+============ ====== ========
+
+The not-applicable checks: nothing is frozen in the configuration, the kit
+has no antenna rules, no rebuilt view is listed, and no macro is a hardened
+block.
+
+Main figures of the release run, all on the one routed database:
+
+====================== ========== ========== ==========
+Slack (ps)             SS         TT         FF
+====================== ========== ========== ==========
+setup, high            +13.4      +223.8     +334.7
+hold, high             +36.4      +23.8      +9.7
+setup, low             +14.0      +223.8     +334.7
+hold, low              +36.4      +23.8      +9.7
+setup, scan_shift      +243.7     +315.2     +353.9
+hold, scan_shift       +9.6       +9.5       +6.7
+====================== ========== ========== ==========
+
+Power 97.65 mW at TT on the workload; IR drop 1.99% (13.9 mV) on VDD;
+105,997 cells at synthesis (94,783 logic), 108,819 placed; cell area
+13,618.5 um2, 53.0% utilization with the macros; wire length 511,498 um; 0
+router violations, 0 DRC violations; mutants 93.3%, line coverage 99.6%.
+
+Not as the release procedure asks: the build was not made again from an
+empty build folder for R11. Its stages up to the tree stage come from R10's
+fresh-clone build, copied and found up to date by input hash.
