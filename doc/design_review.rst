@@ -346,16 +346,23 @@ it has since been fixed.
        against VDD and VSS on M1 and M2 (R7 showed the same); on R11 two
        slew buffers and 16 nets rerouted read 249 markers after the
        router's first iteration (184 metal spacing on M1 and M2), and the
-       trial was stopped.
+       trial was stopped. The same trial repeated on R11's database at
+       commit 5ac5553 (four threads) read the same 249 markers; its first
+       iteration swept the whole die in 26 minutes at 34 GB, as long as
+       the main route's first iteration, with no marker in the first 20%
+       of the sweep and the count rising in steps after it. It was stopped
+       there again, to leave the memory to the detailed route of R12.
      - serious
      - The stage now routes nothing unless its own view finds a negative
        hold slack or a slew over 5% under the limit, and takes only Vt
        swaps for setup, which keep the wires. Shift hold is now repaired
        before routing (R11), so the stage added nothing there. The cause of
        the markers is not found; destroying every wire and routing again
-       from the guides is not built.
-     - runs R10 and R11 (runs/R10_closure.rst, section 3;
-       runs/R11_closure.rst, section 3)
+       from the guides is not built. One difference not yet tried: the
+       stage places the filler cells before its detailed route, while the
+       main flow routes first and fills after.
+     - runs R10, R11 and R12 (runs/R10_closure.rst, section 3;
+       runs/R11_closure.rst, section 3; runs/R12_release.rst, section 4)
    * - The flow's view of shift hold differed from the sign-off's by 30 to
        65 ps on the scan_in paths and the FIFO pointer synchronizers
        between the trees (R10 before the eco stage: +23.2 ps at SS and

@@ -19,10 +19,14 @@ Each measured figure below names the run that made it. Run R11 is the
 build of run R10 (a fresh clone with an empty build folder, ``make
 signoff``) run again from the shift stage on with the flow's shift view
 corrected: its flow stages ran at commit 46f44fa, and its checks and
-sign-off at commit ed4cc68 on that build. The sign-off reads the eco
-stage's database (6_final). Section 9 gives the sign-off's verdict on run
-R11. A figure of an earlier run is kept only where R11 did not measure it
-again, and says so.
+sign-off at commit ed4cc68 on that build. Run R12, the release run, built
+the same database again from a fresh clone of commit 6420c25 with an
+empty build folder: its netlist and DEF are byte for byte R11's, and every
+figure of its sign-off report but the simulator's run time equals R11's
+(runs/R12_release.rst). A figure named R11 below therefore holds for R12's
+database too. The sign-off reads the eco stage's database (6_final).
+Section 9 gives the sign-off's verdict. A figure of an earlier run is kept
+only where R11 did not measure it again, and says so.
 
 1 Outline and pins
 ==================
@@ -457,8 +461,8 @@ Each SPEF is extracted in its own corner's session. The kit has one set of
 extraction rules, so both files carry the same parasitics.
 
 The views of run R11 were written from the eco stage's database by ``make
-views`` at commit ed4cc68. The check printed VIEWS PASS with the figures
-below (the last row is the clock-to-output delay of axi_arvalid from fclk),
+views`` at commit ed4cc68, and those of run R12 at commit 6420c25; both
+checks printed VIEWS PASS with the figures below (the last row is the clock-to-output delay of axi_arvalid from fclk),
 and it rejected a LEF copy with a pin removed and a Liberty copy with an arc
 removed. Section 9 gives the database's sign-off verdict.
 
@@ -474,14 +478,18 @@ fclk to axi_arvalid        387.0 ps             232.2 ps
 9 Open items
 ============
 
-The sign-off's pending list is empty on run R11: its whole run on the eco
+The sign-off's pending list is empty: on run R11 the whole run on the eco
 stage's database found no miss other than the shift hold row that the run
-made obsolete, which was removed. ``make signoff`` and the release run on
-run R11 at commit 5ac5553 both ended SIGNOFF PASS, so the block is signed
-off as release 1.0.
+made obsolete, which was removed. Release 1.0 is commit 6420c25, run R12:
+from a fresh clone with an empty build folder, ``make signoff`` (every own
+check passed) and then ``signoff run signoff/dpu.toml --release`` on the
+same build both ended SIGNOFF PASS (30 checks passed; frozen, antenna,
+rebuilt and levels not applicable), so the block is signed off as release
+1.0 (runs/R12_release.rst).
 
 Weaknesses without a pending row, listed in the design review (section 4):
-the eco stage cannot route added cells cleanly, so a later ECO on this
+the eco stage cannot route added cells cleanly (a two-buffer trial read
+249 markers after the router's first iteration), so a later ECO on this
 database would need another approach; the flow times SS and FF only; and
 the static IR drop on VDD leaves 0.01 points of its 2% share. The hold
 slack of scan_shift at FF is +6.7 ps, the smallest margin of the three
