@@ -328,7 +328,11 @@ it has since been fixed.
        beat counter not cleared on abort (reloaded at the next start) and
        u_regs reloading the held table data (PWDATA is stable by protocol).
      - minor
-     - No port shows them; the mutation bars are met.
+     - Reasoning on the RTL, not a proof, says that no port shows them
+       (the sign-off did not prove them equivalent, so they stay
+       survivors); no better test answers them yet, and
+       the bench may not look inside the design. The mutation bars are met
+       (93.3%, control 90.0%, release run R12).
      - sign-off mutants
    * - The netlist switchover simulation does not stress the
        synchronizers: Icarus ignores timing checks, so every flop samples
