@@ -330,9 +330,14 @@ it has since been fixed.
      - minor
      - Reasoning on the RTL, not a proof, says that no port shows them
        (the sign-off did not prove them equivalent, so they stay
-       survivors); no better test answers them yet, and
-       the bench may not look inside the design. The mutation bars are met
-       (93.3%, control 90.0%, release run R12).
+       survivors); no better test answers them yet, and the bench may not
+       look inside the design. The reasoning, from reading the RTL: the
+       pipe side copies the table fields when it sees the request
+       (u_pipe_ctrl, S_IDLE), and the APB transfer of a table access ends
+       only after the answer, so the bus is still in its access phase
+       while the fields are reloaded; u_pipe_ctrl ignores pack_done in a
+       frame's start cycle and frame_start clears it with the counters.
+       The mutation bars are met (93.3%, control 90.0%, release run R12).
      - sign-off mutants
    * - The netlist switchover simulation does not stress the
        synchronizers: Icarus ignores timing checks, so every flop samples
