@@ -334,7 +334,8 @@ it has since been fixed.
        look inside the design. The reasoning, from reading the RTL: the
        pipe side copies the table fields when it sees the request
        (u_pipe_ctrl, S_IDLE), and the APB transfer of a table access ends
-       only after the answer, so the bus is still in its access phase
+       only after the answer unless it times out (a pipe side without a
+       clock, not followed here), so the bus is still in its access phase
        while the fields are reloaded; u_pipe_ctrl ignores pack_done in a
        frame's start cycle and frame_start clears it with the counters.
        The mutation bars are met (93.3%, control 90.0%, release run R12).
