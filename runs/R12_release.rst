@@ -178,8 +178,8 @@ at 0 only, 11 of 29,971 compare points resting on 20,000 random cycles;
 the run's copies of the project lack 56 built files over 1 MB. Four
 mutants survive (doc/design_review.rst, section 4).
 
-4 Other runs of the session
-===========================
+4 Other runs beside R12
+======================
 
 Before R12's detailed route began, the eco stage's trial of R11 (slew
 repair margin 15%: two buffers, 16 nets routed again) was repeated on a
