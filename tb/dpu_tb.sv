@@ -1767,6 +1767,80 @@ module dpu_tb;
         identity_frame("after scan mode", 64, 2, 32);
     endtask
 
+    // LUT write with pll_a stopped after each of the first 48 pll_a edges of
+    // the transfer, then a register write and scan_mode. scan_mode holds the
+    // pipe reset released, so a request that timed out while still in the
+    // pipe-side synchronizer can land once scan_clk runs. The word must then
+    // hold the timed-out write's data, never that of the register write.
+    task automatic table_timeout_then_scan();
+        logic [15:0] address;
+        logic [31:0] previous;
+        logic [31:0] written;
+        logic [31:0] later;
+        logic [31:0] data;
+        logic [4:0]  irq_status;
+        bit          slverr;
+        bit          aborted;
+        real         setup_before;
+        string       what;
+        int          timeouts;
+        int          landed;
+
+        traffic(0, 100);
+        timeouts = 0;
+        landed   = 0;
+        for (int edges = 1; edges <= 48; edges++) begin
+            what    = $sformatf("LUT write timeout, pll_a stopped after %0d edges", edges);
+            address = TBL_LUT + 16'h400 * (edges % 3) + 4 * (100 + edges);
+            written = random32();
+            later   = ~written;
+            do
+                previous = random32();
+            while (previous == written || previous == later);
+            write_ok(address, previous);
+            clear_irq();
+
+            // Stop pll_a low after the chosen edge
+            wait_pclk(1);
+            setup_before = apb_setup_time;
+            fork
+                apb_access(1'b1, address, written, data, slverr, aborted);
+                begin
+                    wait (apb_setup_time != setup_before);
+                    repeat (edges) @(posedge pll_a);
+                    pll_a_running = 1'b0;
+                end
+            join
+            if (slverr) begin
+                timeouts = timeouts + 1;
+                if (apb_result_cycles != 65)
+                    fail($sformatf("%s: PSLVERR after %0d access cycles, 65 expected", what, apb_result_cycles));
+                read_irq(irq_status);
+                if (irq_status !== IRQ_TIME)
+                    fail($sformatf("%s: IRQ_STATUS 0x%02x, TIMEOUT alone expected", what, irq_status));
+            end
+
+            // Another access, then scan_clk through every root
+            write_ok(REG_OUT_BASE, later);
+            set_scan_mode(1'b1);
+            wait_ns(300.0);
+            set_scan_mode(1'b0);
+            pulse_resets(7, RESET_MIN);
+            wait_pclk(6);
+            recover(what);
+
+            read_ok(address, data);
+            if (data == later)
+                fail($sformatf("%s: LUT word holds 0x%08x, the data of the register write after the timeout", what, data));
+            else if (slverr ? (data != previous && data != written) : (data != written))
+                fail($sformatf("%s: LUT word holds 0x%08x, expected 0x%08x%s", what, data, written,
+                               slverr ? $sformatf(" or the old 0x%08x", previous) : ""));
+            if (slverr && data == written)
+                landed = landed + 1;
+        end
+        note($sformatf("LUT write timeouts: %0d of 48 timed out, %0d of these left the written data", timeouts, landed));
+    endtask
+
     // DR-5, DR-6, DR-7: each reset alone in mid-traffic, then START in the
     // first cycle after; resets at minimum length alone and together
     task automatic test_resets();
@@ -2049,6 +2123,82 @@ module dpu_tb;
                 note($sformatf("%s across %s: %0d OKAY, %0d PSLVERR, %0d cut by the reset", reset_names(1 << which).substr(1, 10),
                                transfer_names[transfer], outcomes[which][transfer][0],
                                outcomes[which][transfer][1], outcomes[which][transfer][2]));
+
+        frame_end_sweep();
+    endtask
+
+    // fclk_rst_n swept in half-nanosecond steps across the last output beats
+    // of a frame. The frame ends with DONE or ABORT, never both, and the
+    // next frame, of another shape, is written in full.
+    task automatic frame_end_sweep();
+        bit          slverr;
+        bit          aborted;
+        logic [31:0] data;
+        logic [4:0]  irq_status;
+        real         start_setup;
+        real         last_beat;
+        real         offset;
+        real         setup_before;
+        string       what;
+        int          done_count;
+        int          abort_count;
+
+        traffic(0, 100);
+        identity_frame_setup(32, 4, 16, 0);
+        clear_irq();
+        wait_pclk(1);
+        arm_frame();
+        apb_access(1'b1, REG_START, 32'h1, data, slverr, aborted);
+        start_setup = apb_setup_time;
+        wait_frame("frame end, undisturbed", frame_limit(128), irq_status);
+        check_frame("frame end, undisturbed", irq_status, IRQ_DONE);
+        compare_output("frame end, undisturbed");
+        last_beat = u_memory.w_last_time - start_setup;
+        clear_irq();
+        note($sformatf("last output beat %0.2f ns after the START setup phase", last_beat));
+
+        // Off the fclk grid by 0.13 ns, because the AXI model cannot tell a
+        // reset asserted in an edge's own time step from one just before it
+        done_count  = 0;
+        abort_count = 0;
+        offset = last_beat - 30.13;
+        while (offset < last_beat + 4.0) begin
+            what = $sformatf("fclk_rst_n %0.2f ns from the last output beat", offset - last_beat);
+            identity_frame_setup(32, 4, 16, 0);
+            clear_irq();
+            wait_pclk(1);
+            setup_before = apb_setup_time;
+            fork
+                begin
+                    arm_frame();
+                    apb_access(1'b1, REG_START, 32'h1, data, slverr, aborted);
+                end
+                begin
+                    wait (apb_setup_time != setup_before);
+                    #(offset);
+                    pulse_resets(2, RESET_MIN);
+                end
+            join
+            if (slverr)
+                fail({what, ": START refused"});
+            wait_frame(what, 5000.0, irq_status);
+            wait_pclk(20);
+            read_irq(irq_status);
+            case (irq_status & (IRQ_DONE | IRQ_ABORT))
+                IRQ_DONE: begin
+                    done_count = done_count + 1;
+                    compare_output(what);
+                end
+                IRQ_ABORT: abort_count = abort_count + 1;
+                default:   fail($sformatf("%s: IRQ_STATUS 0x%02x, DONE or ABORT alone expected", what, irq_status));
+            endcase
+            recover(what);
+            identity_frame({what, ", next frame"}, 24, 3, 8);
+            offset = offset + 0.5;
+            if (total_errors() > 20)
+                return;
+        end
+        note($sformatf("fclk_rst_n across the frame end: %0d DONE, %0d ABORT", done_count, abort_count));
     endtask
 
     // Registers, interrupts, refusals, tables, timeouts
@@ -2355,6 +2505,8 @@ module dpu_tb;
             fail($sformatf("table timeout: IRQ_STATUS 0x%02x, TIMEOUT expected", irq_status));
         pll_a_running = 1'b1;
         recover("table timeout");
+
+        table_timeout_then_scan();
 
         rewrite_during_frame();
 
