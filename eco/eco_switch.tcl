@@ -553,7 +553,7 @@ utl::info FLW 975 "[llength $relaxed] layer rules of [llength [$block getNonDefa
 
 # The router also writes back the nets with a rule that lie where it
 # works, with the taper marks of their pin segments dropped, although it
-# does not move them (third trial: 44 such nets, each with the same shapes
+# does not move them (third trial: 50 such nets, each with the same shapes
 # as before). Each such net's wires are kept in its global-wire slot, which
 # the router does not read, and put back after the route once the router's
 # shapes are found equal to them.
