@@ -268,8 +268,9 @@ runs that followed are named in the last column.
    * - R-5
      - A PLL output that stops high cannot be switched away from.
      - serious
-     - No RTL change; the integration notes require outputs that stop low.
-     - section 4 of this document, integration notes section 3
+     - No RTL change in release 1.0; its integration notes require outputs
+       that stop low. Release 1.1 fixes it by an ECO (section 5).
+     - section 4 of this document, integration notes section 3; run R13
 
 4 Weaknesses found later
 ========================
@@ -291,11 +292,15 @@ it has since been fixed.
        clock is high, so clearing the enable does not reach the gate and
        pipe_clk stays high.
      - serious
-     - The fix (an AND-OR combiner with the enables, which forces pipe_clk
-       low in reset) changes the switch's structure and its hold check; not
-       made yet. The bench and the switchover simulation stop sources low
-       only.
-     - switch unit tests (reasoning, confirmed in simulation)
+     - Stands for release 1.0, whose integration notes require outputs
+       that stop low. Fixed in release 1.1 by the switch combiner ECO
+       (section 5): a force flop of each source ends the level through an
+       AND gate in front of the OR gate.
+     - switch unit tests (reasoning, confirmed in simulation); for release
+       1.1 the switchover simulation's stop-high cases on the patched RTL
+       and on R13's routed netlist at SS and FF, and the planted fault
+       ``release_10_switch`` (the release 1.0 switch in the patched copy),
+       which the stop-high case catches
    * - pclk_rst_n during HIST_CLEAR leaves the pipe side of the table
        handshake busy. STATUS then reads idle, and the next table access
        takes the old acknowledge, ends OKAY and is lost.
@@ -323,23 +328,50 @@ it has since been fixed.
      - minor
      - Scan mode is for test; functional clearing runs at 600 MHz or more.
      - bench ``clkswitch`` (the scan check avoids HIST_CLEAR)
-   * - Four mutants survive: the p0 value in horizontal bypass (its low 16
-       bits are the same), the pipe clock-gate enable (power only), u_pack's
-       beat counter not cleared on abort (reloaded at the next start) and
-       u_regs reloading the held table data (PWDATA is stable by protocol).
+   * - Three mutants survive: the p0 value in horizontal bypass, the pipe
+       clock-gate enable and u_pack's beat counter not cleared on abort.
      - minor
-     - Reasoning on the RTL, not a proof, says that no port shows them
-       (the sign-off did not prove them equivalent, so they stay
-       survivors); no better test answers them yet, and the bench may not
-       look inside the design. The reasoning, from reading the RTL: the
-       pipe side copies the table fields when it sees the request
-       (u_pipe_ctrl, S_IDLE), and the APB transfer of a table access ends
-       only after the answer unless it times out (a pipe side without a
-       clock, not followed here), so the bus is still in its access phase
-       while the fields are reloaded; u_pipe_ctrl ignores pack_done in a
-       frame's start cycle and frame_start clears it with the counters.
-       The mutation bars are met (93.3%, control 90.0%, release run R12).
-     - sign-off mutants
+     - In horizontal bypass the mutated p0 is x0 x 65536 instead of 0, so
+       it differs only in bits 16 and up, and u_hscale reads p0[15:0]
+       alone. With the pipe clock-gate enable held on, the units run while
+       idle but hold their state; the FIFO levels left stale by a gated
+       side are rewritten at the first gated edge of the next frame, one
+       cycle before any unit reads them. For u_pack, the bench run
+       ``sweep`` drives fclk_rst_n across the last output beats of a frame
+       (69 points 0.5 ns apart) and so aborts in the cycle of the last
+       beat, which leaves pack_done set in the mutant; u_pipe_ctrl ignores
+       pack_done in the next frame's start cycle, and frame_start clears
+       it and reloads both counters in that cycle. With each mutant in a
+       copy of the RTL every bench run passed, and a signature of all AXI
+       and APB outputs at every fclk and pclk edge, taken in a copy of the
+       bench outside the repository, equalled the unmodified design's. The
+       sign-off did not prove them equivalent, so they stay survivors
+       (93.3%, control 95.0%).
+     - sign-off mutants; bench ``sweep``
+   * - force_b never set, a mutant of the release 1.1 switch that the
+       sign-off's draw of the patched RTL left alive (run R13): the bench's
+       pll_b never stopped, so no run needed the force.
+     - minor
+     - Answered by a better test in the patched bench (eco/tests.patch):
+       run ``clkswitch`` now stops a selected pll_b high, pulses
+       pipe_rst_n at its minimum length and requires pipe_clk to come up
+       on pll_a and a frame to run. With the mutant in a copy of the RTL
+       the run fails ("the pipe domain stays in reset, pipe_clk does not
+       run"); without it the run passes.
+     - bench ``clkswitch`` of the patched copy; sign-off mutants of
+       dpu_eco with the patched bench (caught by ``clkswitch``, run R13)
+   * - u_regs reloading the held table fields (the fourth survivor of
+       release 1.0's draw).
+     - minor
+     - Answered by a better test: a LUT write times out with pll_a stopped
+       after each of the first 48 pll_a edges of the transfer, a register
+       write follows, then scan_mode, which holds the pipe reset released.
+       Where the request was still in the pipe side's synchronizer it lands
+       once scan_clk runs, and the word must hold the timed-out write's
+       data. The mutant writes the register write's data and is caught.
+       The case also showed that a timed-out table write can land in scan
+       mode; the interface and the specification now say so.
+     - bench ``apb``; sign-off mutants (caught)
    * - The netlist switchover simulation does not stress the
        synchronizers: Icarus ignores timing checks, so every flop samples
        ideally, and OpenSTA writes the reset-to-output arcs of the switch
@@ -363,16 +395,24 @@ it has since been fixed.
        of the sweep and the count rising in steps after it. It was stopped
        there again, to leave the memory to the detailed route of R12.
      - serious
-     - The stage now routes nothing unless its own view finds a negative
-       hold slack or a slew over 5% under the limit, and takes only Vt
-       swaps for setup, which keep the wires. Shift hold is now repaired
-       before routing (R11), so the stage added nothing there. The cause of
-       the markers is not found; destroying every wire and routing again
-       from the guides is not built. One difference not yet tried: the
-       stage places the filler cells before its detailed route, while the
-       main flow routes first and fills after.
+     - Cause found in R13's markers (runs/R13_eco.rst, section 2): 180 of
+       the 222 markers left after the router's second pass lay on 69 of
+       the 72 clock trunk nets that carry the tree's non-default rule,
+       none of them touched, at the pins of tree buffers and clock gates.
+       The main route tapers those nets to the default rule at their pins
+       and marks the tapered segments in the wires; the router's reader of
+       routed wires skips the marks, so read back every tapered segment is
+       judged at double spacing, and the router cannot repair wires that
+       it did not lay. The fillers played no part. The switch ECO's stage
+       (eco/eco_switch.tcl) relaxes the 26 non-default rules to the default
+       spacing for its route and restores them after it, keeps the ruled
+       nets' wires aside and puts them back once the router's shapes are
+       found equal, and places new cells where few M1 and M2 wires run. It
+       routed clean (0 markers after the fourth pass). The release 1.0
+       eco stage (flow/eco.tcl) is unchanged and still routes nothing.
      - runs R10, R11 and R12 (runs/R10_closure.rst, section 3;
-       runs/R11_closure.rst, section 3; runs/R12_release.rst, section 4)
+       runs/R11_closure.rst, section 3; runs/R12_release.rst, section 4);
+       run R13 (cause and fix)
    * - The flow's view of shift hold differed from the sign-off's by 30 to
        65 ps on the scan_in paths and the FIFO pointer synchronizers
        between the trees (R10 before the eco stage: +23.2 ps at SS and
@@ -409,3 +449,87 @@ it has since been fixed.
      - The flow runs these sessions one after another; a collision stops
        the session with an error and does not leave a wrong library.
      - diagnostic sessions of R11 (reasoning and one failed session)
+
+5 Review of the release 1.1 ECO plan
+====================================
+
+The plan of the switch combiner ECO (specification, section 2.1) was read
+against the requirements and the switch's RTL and constraints before the
+patches were written. Its findings E-1 to E-3, and E-4 and E-5, found while
+the patches were written and checked, are below with the run or test that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - A combiner of one AO22 cell gets no clock gating check: the timer
+       infers one only on a cell whose function is a single AND or OR of
+       clock and enable, and set_clock_gating_check only sets margins on
+       inferred checks. A force released as its source's gated clock rises
+       would cut the first pulse unseen.
+     - serious
+     - One AND2 a branch in front of the existing OR2. The ECO's own check
+       (eco/gating_check.tcl) fails unless a setup and a hold path end
+       appear on both AND2 enable pins in high, low and scan_shift at SS
+       and FF.
+     - eco/gating_check.tcl in ``make eco-stage``, run R13: setup and hold
+       path ends on both enable pins in high and low at SS and FF (worst
+       hold +46.0 ps at FF); the OR gate, which has no gating check, makes
+       the check fail as it must. In scan_shift the switch's output is
+       disabled at the scan mux, so it clocks no register and the timer
+       infers no gating check there (finding E-5).
+   * - E-2
+     - The sign-off's frozen clock-tree comparison names each gate by the
+       driver of its clock input, so replacing the OR2 would change the
+       scan mux's entry and fail.
+     - moderate
+     - The OR2 stays; only the drivers of its inputs change. The frozen
+       table's except list names the OR2, the added cells and the pclk
+       leaf that takes the new flops, each with its reason.
+     - sign-off frozen on run R13 (ports, pins, pin order, outline,
+       placement and clock tree kept; the except list of
+       signoff/dpu_eco.toml)
+   * - E-3
+     - An asynchronous clear of a branch cuts a running pulse: pipe_rst_n
+       falls tens of ps after a pipe_clk edge, the branch drops at once, and
+       the runt reaches the pipe flops.
+     - moderate
+     - The force acts only after pipe_rst_n has been seen low by pclk flops
+       that sample the port; a running source's gate has then stopped its
+       branch low. The force releases on its own source's falling edges.
+     - switchover simulation of the patched RTL and of R13's netlist with
+       SDF at SS and FF: pipe_rst_n at 128 phases of each running source,
+       no pulse in or out of reset shorter than the steady state; the
+       force-timing assertion (a branch low or its source still 20 ns when
+       the force rises); the planted fault ``force_at_once`` (force set
+       straight from pipe_rst_n) is caught by the reset-phase case
+   * - E-4
+     - Two pclk stages, as planned, make the force assert one to two pclk
+       cycles (10 to 20 ns) after pipe_rst_n falls, not two to three: a fall
+       just before a pclk edge is taken at that edge. A level of a stopped
+       source could then be ended after 10 ns, against the 20 ns that the
+       plan's evidence asks for.
+     - minor
+     - Three stages, so that the force asserts 20 to 30 ns after the fall
+       (30 to 40 ns when the first stage resolves late). The stages
+       alternate in polarity, so they need no inverter between them; the
+       ECO adds one inverter for the force flops' active-low set and reset.
+     - switchover simulation: shortest level ended by a force 26.6 ns on
+       the RTL and on R13's netlist (limit 20 ns)
+   * - E-5
+     - The plan times the force release by the AND gates' gating check "in
+       every mode"; in scan_shift the switch's output is disabled at the
+       scan mux (set_disable_timing from B1 to Y), so the gates clock no
+       register there and the timer infers no gating check.
+     - minor
+     - None needed: in shift pipe_clk comes from scan_clk and the switch's
+       output is not used. The gating check is required in high and low.
+     - eco/gating_check.tcl (high and low at SS and FF); a scan_shift
+       session of the same script finds no gating path end

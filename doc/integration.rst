@@ -25,7 +25,8 @@ empty build folder: its netlist and DEF are byte for byte R11's, and every
 figure of its sign-off report but the simulator's run time equals R11's
 (runs/R12_release.rst). A figure named R11 below therefore holds for R12's
 database too. The sign-off reads the eco stage's database (6_final).
-Section 9 gives the sign-off's verdict. A figure of an earlier run is kept
+Figures of release 1.1 come from run R13, the switch combiner ECO on R12's
+database (runs/R13_eco.rst). Section 9 gives the sign-off's verdicts. A figure of an earlier run is kept
 only where R11 did not measure it again, and says so.
 
 1 Outline and pins
@@ -159,10 +160,17 @@ FF     0.5020           0.4980          5.79 pll_b cycles (9.654 ns)
 3 PLL outputs that stop
 =======================
 
-pll_a and pll_b must stop low. Whenever a PLL output stops, for example at
-power-down or loss of lock, it must stop after a falling edge and stay low
-until it runs again. The switch passes the selected source's pulses as they
-come, so a short pulse at a PLL output also reaches pipe_clk.
+The switch passes the selected source's pulses as they come, so a short
+pulse at a PLL output also reaches pipe_clk. How a stopped output is
+handled differs between the two releases.
+
+3.1 Release 1.0
+---------------
+
+In release 1.0, pll_a and pll_b must stop low. Whenever a PLL output stops,
+for example at power-down or loss of lock, it must stop after a falling edge
+and stay low until it runs again. This requirement holds for release 1.0
+only.
 
 The requirement follows from the switch's structure. Each source passes an
 integrated clock gate whose latch holds the enable while the source is high,
@@ -170,29 +178,66 @@ and the two gated clocks are combined by an OR gate. If a selected source
 stops high, its gate output stays high, and pipe_clk stays high whatever the
 other source does. Neither a CLKSEL write nor pipe_rst_n can release it,
 because the cleared enable does not pass the latch until the source goes low
-again. The block then has no pipe clock until that PLL runs again. This case
-stands open in the design review (*Design review*, section 3) and is not
-covered by any test, because the testbench and the switchover simulation
-stop their sources low only.
+again. The block then has no pipe clock until that PLL runs again.
 
-A source that stops low leaves its gated clock low, but a switch away from it
-still cannot finish, because its enable is dropped by flops that the stopped
-source clocks (*Design review*, DR-18). pipe_rst_n is the recovery, in these
-steps:
+3.2 Release 1.1
+---------------
+
+Release 1.1 removes the requirement: a source may stop high or low. Each
+gated clock passes an AND gate, driven by a force flop of its own source,
+in front of the OR gate. Three pclk flops, which pclk_rst_n does not reset,
+sample pipe_rst_n at the port, so that 20 to 30 ns after pipe_rst_n falls
+(40 ns when the first stage resolves late) both force flops are set
+asynchronously. A running source's gate has by then stopped its branch low
+at the source's next falling edge, so the force cuts no pulse; a source
+stopped high has held pipe_clk high since it stopped, and the force ends
+that level. Each force is released two falling edges of its own source after
+the pclk flops see pipe_rst_n released, so the force of a stopped source
+stays set until that source runs again.
+
+3.3 Recovery
+------------
+
+A switch away from a stopped source cannot finish, because its enable is
+dropped by flops that the stopped source clocks (*Design review*, DR-18).
+pipe_rst_n is the recovery, in these steps:
 
 1. Assert pipe_rst_n for at least the length of section 4. It clears both
    switch enables with no clock running and returns CLKSEL to pll_a. A frame
-   in progress is aborted and IRQ_STATUS.ABORT is set.
-2. Release pipe_rst_n and wait two pclk cycles, after which CLKSEL takes
-   writes again.
+   in progress is aborted and IRQ_STATUS.ABORT is set. In release 1.1 it
+   also ends a level that a source stopped high holds on pipe_clk.
+2. Release pipe_rst_n and wait two pclk cycles (release 1.0) or four pclk
+   cycles (release 1.1), after which CLKSEL takes writes again and, in
+   release 1.1, the running source's force has been released.
 3. Write CLKSEL to select the running source. With pll_a stopped, the pll_b
    side enables because the pll_a enable is already low.
 4. Read STATUS until the running source's enable bit is 1 and PIPE_RESET is
    0. START and table accesses are refused with PSLVERR until then.
 
-The bench run ``clkswitch`` and the switchover simulations on the RTL and on
-the routed netlist of run R11 (SS and FF) cover this recovery with pll_a
-stopped low.
+In release 1.0 the steps hold for a source stopped low only. The bench run
+``clkswitch`` and the switchover simulations on the RTL and on the routed
+netlist of run R11 (SS and FF) cover this recovery with pll_a stopped low.
+In release 1.1 the steps hold for a source stopped high or low. The
+switchover simulation of the patched RTL and of the ECO's routed netlist
+with SDF (run R13) stops each source high and low at random phases, pulses
+pipe_rst_n at its minimum length and then selects the running source. Its
+results at the pipe_clk root are listed below; the shortest pulses in and
+out of reset equal the steady-state pulses at the same node.
+
+====== ================ =============== ============== ==================
+Corner Shortest high /  Recovery after  Come-up after  Shortest level
+       low pulse (ns)   the CLKSEL      pipe_rst_n     ended by a force
+                        write (ns)      rises (ns)     (ns)
+====== ================ =============== ============== ==================
+RTL    0.500 / 0.500    6.35            32.4           26.6
+SS     0.5080 / 0.4920  6.48            32.8           26.7
+FF     0.5022 / 0.4978  6.42            32.7           26.7
+====== ================ =============== ============== ==================
+
+The recovery time counts from the CLKSEL write reaching the switch, with
+pll_a stopped; the limit is eight pll_b cycles (13.3 ns). With pll_b
+stopped, CLKSEL's reset value already selects pll_a, and pipe_clk comes up
+from it after the release as above.
 
 4 Resets
 ========
@@ -488,9 +533,17 @@ rebuilt and levels not applicable), so the block is signed off as release
 1.0 (runs/R12_release.rst).
 
 Weaknesses without a pending row, listed in the design review (section 4):
-the eco stage cannot route added cells cleanly (a two-buffer trial read
-249 markers after the router's first iteration), so a later ECO on this
-database would need another approach; the flow times SS and FF only; and
-the static IR drop on VDD leaves 0.01 points of its 2% share. The hold
-slack of scan_shift at FF is +6.7 ps, the smallest margin of the three
-modes.
+the flow times SS and FF only, and the static IR drop on VDD leaves 0.01
+points of its 2% share. The hold slack of scan_shift at FF is +6.7 ps, the
+smallest margin of the three modes. The release 1.0 eco stage still routes
+no net; the cause of the markers that its trials left is found, and the
+ECO stage of release 1.1 routes added cells clean (run R13).
+
+Release 1.1 is the switch combiner ECO on release 1.0's routed database
+(section 3.2, run R13). On R12's database its stage added 11 cells and
+routed 22 nets, with no router marker, and ``signoff run
+signoff/dpu_eco.toml`` ended SIGNOFF PASS (30 checks passed; antenna,
+rebuilt, levels and, on this first recording run, record not
+applicable); every own check of the ECO passed (runs/R13_eco.rst). The
+release run of 1.1 from a fresh clone has not been made, so release 1.1
+is not yet released; release 1.0 stays the signed-off release.

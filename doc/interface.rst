@@ -674,7 +674,10 @@ example because pipe_clk is stopped), the transfer ends with PSLVERR,
 IRQ_STATUS.TIMEOUT is set and the request is withdrawn. If the pipe domain had
 not acknowledged, the pipe domain (not the clock switch) is then held in reset,
 with STATUS.PIPE_RESET = 1, until one pipe_clk edge has been seen in reset.
-The request that timed out therefore has no later effect. While pipe_clk is
+The request that timed out therefore has no later effect, unless scan_mode is
+raised while the hold lasts: scan mode keeps the pipe reset released, so a
+table write still in the pipe side's synchronizer can then land, and the
+table word holds either its old value or that write's data. While pipe_clk is
 stopped the hold lasts. A stopped pll_a or pll_b is left by asserting
 pipe_rst_n and then selecting the running source in CLKSEL, as the
 specification, section 2.1, describes.

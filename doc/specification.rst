@@ -58,6 +58,42 @@ reset, not the pclk reset, so it can be written while pipe_clk is stopped or
 the pipe domain is in reset. Software that finds pll_a stopped selects pll_b,
 and the pll_b side enables because the pll_a enable is already low.
 
+In release 1.0 this recovery needs a source that stops low: a source that
+stops high holds its ICG open, because the latch keeps the enable while the
+clock is high, and the OR gate then holds pipe_clk high. Release 1.1 adds an
+AND gate on each gated clock in front of the OR gate, branch_a = gclk_a &
+~force_a and branch_b = gclk_b & ~force_b, so that pipe_rst_n also ends a
+level held by a source that stopped high:
+
+- pipe_rst_n is sampled at the port by three pclk flops that pclk_rst_n does
+  not reset. Their output, reset_long_n, asserts 20 to 30 ns after
+  pipe_rst_n falls (one pclk cycle more when the first stage resolves late)
+  and releases as long after it rises. It is never taken from the pipe
+  domain's synchronized reset, which releases only once pipe_clk runs.
+- force_a is two falling-edge pll_a flops that reset_long_n sets
+  asynchronously and that shift in 0 once it releases; force_b is the same
+  on pll_b. A force therefore releases at a falling edge of its own source,
+  while that source's gated clock is low. The AND gate's clock gating check
+  times this release in every mode.
+- pipe_rst_n clears both enables at once, as in release 1.0, so a running
+  source's gate stops its branch low at the source's next falling edge, at
+  most 1.7 ns later. The force comes 20 ns or more after pipe_rst_n falls and
+  finds that branch already low, so it never cuts a pulse. A branch held
+  high by a stopped source has then been high for 20 ns or more, and the
+  force ends that level.
+- After the release of pipe_rst_n the switch comes up on pll_a once the
+  forces have released: pipe_clk runs again within three pclk cycles (four
+  when the first stage resolves late) and eight pll_b cycles of the
+  release, against three pll_a cycles in release 1.0. The force of a stopped
+  source stays set until that source runs again. Software selects
+  the running source, whose force has released on its own edges, and
+  pipe_clk runs from it within eight pll_b cycles of the select reaching the
+  switch.
+
+Scan mode is unchanged: the scan mux after the switch selects scan_clk. The
+three pclk flops are synchronizers and, like the switch's other flops, are
+not on a scan chain.
+
 A scan clock mux (``clock_mux2``) follows the switch and each of the fclk and
 pclk ports, and selects scan_clk while scan_mode is high. These three muxes are
 the clock roots. Every unit has its own clock gate (``clock_gate``, ICG with
@@ -119,7 +155,9 @@ Each reset must be asserted for at least 40 ns (four pclk cycles), with its
 domain's clock running, except that pipe_rst_n clears the switch with no
 clock. The length is set by the slowest observer: pclk must sample the pipe
 and fclk reset states, and CLKSEL must return to its reset value in the pclk
-domain before the switch leaves reset. A domain leaves reset two cycles of its
+domain before the switch leaves reset. In release 1.1 the same length also
+sets the force: a 40 ns pulse is sampled low by at least three pclk edges,
+so reset_long_n asserts and later releases; no longer pulse is needed. A domain leaves reset two cycles of its
 own clock after the port is released. No port accepts a transfer while the
 logic behind it is in reset: APB waits with PREADY low, and the AXI masters
 keep their valid and ready outputs low.
@@ -367,7 +405,8 @@ sees its acknowledge low and aborts the frame. After a START timeout the pclk
 side drops the request and holds the pipe domain in reset (not the switch)
 until the pipe domain shows one pipe_clk edge in reset. Accesses that need the
 pipe domain end with PSLVERR until then. A request that timed out therefore has
-no later effect.
+no later effect, except when scan_mode is raised during the hold: scan mode
+keeps the pipe reset released, so a timed-out table write can still land.
 
 6.2 Table access
 ----------------

@@ -33,4 +33,5 @@ R11   67d7e78    shift       +0.2         0      +15.4 FF not run   not run   4,
 R11   67d7e78    global rt.  +0.4         0      met      0         not run   214 setup endpoints repaired, 3 hold buffers
 R11   46f44fa    routed      +13.4        0      +9.7 FF  0         0         eco: 1 Vt swap; shift hold +6.7 FF
 R12   6420c25    routed      +13.4        0      +9.7 FF  0         0         release: empty build; R11's netlist, DEF
+R13   731e17d    eco routed  +13.4        0      +9.0 FF  not run   0         switch ECO on R12: 11 cells, 22 nets
 ===== ========== =========== ============ ====== ======== ========= ========= ===========================
