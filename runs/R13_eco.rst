@@ -302,6 +302,15 @@ with the patched bench (commit bab06bf, 23:52 to 00:12) passed: bench 19 of
 is caught by the run ``clkswitch``, and the three survivors are those of
 release 1.0's draw (doc/design_review.rst, section 4).
 
+Release 1.0's configuration was run again on R12's database with the
+bench's new cases (commit 28117b3; ``signoff run signoff/dpu.toml``, 23:40
+to 00:34, beside the runs above) and ended::
+
+    SIGNOFF PASS dpu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the record check passing 19 of 19 against runs/signoff.csv. ``make
+signoff`` (its own checks around the sign-off) was not run again.
+
 5 Not run, open
 ===============
 
