@@ -6,6 +6,7 @@
 module clock_pipe (
     input  pll_a,
     input  pll_b,
+    input  pclk,
     input  scan_clk,
     input  scan_mode,
     input  pipe_rst_n,
@@ -29,6 +30,7 @@ module clock_pipe (
     clock_switch u_switch (
         .pll_a   (pll_a),
         .pll_b   (pll_b),
+        .pclk    (pclk),
         .rst_n   (pipe_rst_n),
         .sel     (clksel),
         .clk_out (switch_clk),

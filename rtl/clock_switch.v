@@ -6,6 +6,7 @@
 module clock_switch (
     input  pll_a,
     input  pll_b,
+    input  pclk,
     input  rst_n,
     input  sel,
     output clk_out,
@@ -29,8 +30,19 @@ module clock_switch (
     reg enable_a_stage2;
     reg enable_b;
 
+    reg reset_seen_stage1_n;
+    reg reset_seen_stage2;
+    reg reset_long_n;
+
+    reg force_a_stage1_n;
+    reg force_a;
+    reg force_b_stage1_n;
+    reg force_b;
+
     wire gclk_a;
     wire gclk_b;
+    wire branch_a;
+    wire branch_b;
 
     // ------------------------------------------------------------------------
     // pll_a side (falling edge)
@@ -119,6 +131,44 @@ module clock_switch (
     end
 
     // ------------------------------------------------------------------------
+    // Force of a stopped source
+    // ------------------------------------------------------------------------
+
+    // pipe_rst_n is sampled from the port, not from the pipe domain's reset,
+    // which releases only once pipe_clk runs. Three stages make the force
+    // assert 20 to 30 ns after the port falls, when the gate of a running
+    // source has long stopped its branch low, so a force never cuts a pulse.
+    // The stages alternate in polarity, so each takes its predecessor's
+    // inverted output without an inverter.
+    always @(posedge pclk) begin
+        reset_seen_stage1_n <= rst_n;
+        reset_seen_stage2   <= ~reset_seen_stage1_n;
+        reset_long_n        <= ~reset_seen_stage2;
+    end
+
+    // The force releases on falling edges of its own source, while that
+    // source's gated clock is low
+    always @(negedge pll_a or negedge reset_long_n) begin
+        if (!reset_long_n) begin
+            force_a_stage1_n <= 1'b0;
+            force_a          <= 1'b1;
+        end else begin
+            force_a_stage1_n <= 1'b1;
+            force_a          <= ~force_a_stage1_n;
+        end
+    end
+
+    always @(negedge pll_b or negedge reset_long_n) begin
+        if (!reset_long_n) begin
+            force_b_stage1_n <= 1'b0;
+            force_b          <= 1'b1;
+        end else begin
+            force_b_stage1_n <= 1'b1;
+            force_b          <= ~force_b_stage1_n;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Gates and output
     // ------------------------------------------------------------------------
 
@@ -136,9 +186,23 @@ module clock_switch (
         .gclk        (gclk_b)
     );
 
-    OR2x2_ASAP7_75t_L u_or (
+    // One AND and one OR a branch, so that the timer infers a clock gating
+    // check on each force
+    AND2x2_ASAP7_75t_L u_force_a (
         .A (gclk_a),
-        .B (gclk_b),
+        .B (~force_a),
+        .Y (branch_a)
+    );
+
+    AND2x2_ASAP7_75t_L u_force_b (
+        .A (gclk_b),
+        .B (~force_b),
+        .Y (branch_b)
+    );
+
+    OR2x2_ASAP7_75t_L u_or (
+        .A (branch_a),
+        .B (branch_b),
         .Y (clk_out)
     );
 

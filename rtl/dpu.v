@@ -88,6 +88,7 @@ module dpu #(
     clock_pipe u_clk_pipe (
         .pll_a         (pll_a),
         .pll_b         (pll_b),
+        .pclk          (pclk_root),
         .scan_clk      (scan_clk),
         .scan_mode     (scan_mode),
         .pipe_rst_n    (pipe_rst_n),

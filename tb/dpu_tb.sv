@@ -236,6 +236,7 @@ module dpu_tb;
     int unsigned seed;
     real         period_a;
     bit          pll_a_running;
+    bit          pll_b_running;
     bit          fclk_running;
     bit          pclk_running;
     bit          scan_running;
@@ -286,14 +287,16 @@ module dpu_tb;
         end
     end
 
+    // A stopped pll_b holds the level it had
     initial begin
         pll_b = 1'b0;
+        pll_b_running = 1'b1;
         #(0.029 + (seed_phase(2) % 1667) * 0.001);
+        pll_b = 1'b1;
         forever begin
-            pll_b = 1'b1;
             #(PLL_B_PERIOD / 2.0);
-            pll_b = 1'b0;
-            #(PLL_B_PERIOD / 2.0);
+            if (pll_b_running)
+                pll_b = !pll_b;
         end
     end
 
@@ -1701,6 +1704,25 @@ module dpu_tb;
         write_ok(REG_CLKSEL, 32'h0);
         wait_clock_status(ST_CLK_A, "back to pll_a");
         identity_frame("back on pll_a", 64, 2, 32);
+
+        // A selected pll_b that stops high: pipe_rst_n ends its level and
+        // the switch comes up on pll_a
+        write_ok(REG_CLKSEL, 32'h1);
+        wait_clock_status(ST_CLK_B, "onto pll_b before it stops high");
+        @(posedge pll_b);
+        pll_b_running = 1'b0;
+        wait_ns(50.0);
+        pulse_resets(1, RESET_MIN);
+        wait_pclk(8);
+        read_expect(REG_CLKSEL, 32'h0, "CLKSEL after pipe_rst_n with pll_b stopped high");
+        wait_clock_status(ST_CLK_A, "pll_b stopped high, after pipe_rst_n");
+        recover("pll_b stopped high, after pipe_rst_n");
+        read_status(status);
+        if ((status & ST_PIPE) != 0)
+            fail("pll_b stopped high: the pipe domain stays in reset, pipe_clk does not run");
+        identity_frame("on pll_a with pll_b stopped high", 32, 4, 16);
+        pll_b_running = 1'b1;
+        wait_ns(100.0);
 
         scan_mode_frame();
     endtask

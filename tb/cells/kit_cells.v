@@ -35,6 +35,16 @@ endmodule
 // Combinational cells
 // ----------------------------------------------------------------------------
 
+module AND2x2_ASAP7_75t_L (
+    input  A,
+    input  B,
+    output Y
+);
+
+    assign Y = A & B;
+
+endmodule
+
 module AO22x1_ASAP7_75t_L (
     input  A1,
     input  A2,

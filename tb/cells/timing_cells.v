@@ -83,6 +83,49 @@ module ICGx5_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
 endmodule
 
 // ----------------------------------------------------------------------------
+// Flops
+// ----------------------------------------------------------------------------
+
+module DFFHQNx1_ASAP7_75t_L (input CLK, input D, output QN);
+    reg state;
+
+    always @(posedge CLK)
+        state <= D;
+
+    assign QN = ~state;
+
+    specify
+        (CLK => QN) = (0, 0);
+    endspecify
+endmodule
+
+module DFFHQNx2_ASAP7_75t_L (input CLK, input D, output QN);
+    reg state;
+
+    always @(posedge CLK)
+        state <= D;
+
+    assign QN = ~state;
+
+    specify
+        (CLK => QN) = (0, 0);
+    endspecify
+endmodule
+
+module DFFHQNx3_ASAP7_75t_L (input CLK, input D, output QN);
+    reg state;
+
+    always @(posedge CLK)
+        state <= D;
+
+    assign QN = ~state;
+
+    specify
+        (CLK => QN) = (0, 0);
+    endspecify
+endmodule
+
+// ----------------------------------------------------------------------------
 // Flops with asynchronous set and reset
 // ----------------------------------------------------------------------------
 

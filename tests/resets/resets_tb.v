@@ -1402,7 +1402,12 @@ module resets_tb;
     // the release (the pipe after the switch has restarted, three pll_a
     // cycles) and STATUS follows within three pclk cycles, so every read
     // sampled 40 ns or more after the release must show the domain out.
-    task automatic poll_out_of_reset(input string what, input real released);
+    // The switch of release 1.1 restarts only once its forces release,
+    // three pclk cycles after pipe_rst_n, so the pipe domain gets those
+    // 30 ns on top.
+    localparam real FORCE_RELEASE = 30.0;
+
+    task automatic poll_out_of_reset(input string what, input real released, input real later = 0.0);
         reg [4:0] status;
         real      sampled;
         integer   tries;
@@ -1412,7 +1417,7 @@ module resets_tb;
             while ((status & (ST_BUSY | ST_PIPE | ST_FCLK)) != 0 && tries < 20) begin
                 read_status(status);
                 sampled = apb_end_time - HOLD - PCLK_CYCLE;
-                if ((status & (ST_PIPE | ST_FCLK)) != 0 && sampled >= released + RESET_MIN)
+                if ((status & (ST_PIPE | ST_FCLK)) != 0 && sampled >= released + RESET_MIN + later)
                     fail($sformatf("%0s: STATUS 0x%02x sampled %0.1f ns after the release", what, status,
                                    sampled - released));
                 tries = tries + 1;
@@ -1528,7 +1533,7 @@ module resets_tb;
                 end
             join
             clksel_shadow = 1'b0;
-            poll_out_of_reset("after a held pipe_rst_n", pipe_release_time);
+            poll_out_of_reset("after a held pipe_rst_n", pipe_release_time, FORCE_RELEASE);
             check_clock("after a held pipe_rst_n");
 
             // Table write, then START, in the first cycle
@@ -1536,7 +1541,7 @@ module resets_tb;
             if (!apb_error || apb_cycles != 2)
                 fail($sformatf("LUT write in the first cycle after pipe_rst_n: %0s after %0d cycles, PSLVERR after 2 expected",
                                apb_error ? "PSLVERR" : "OKAY", apb_cycles));
-            poll_out_of_reset("after pipe_rst_n", pipe_release_time);
+            poll_out_of_reset("after pipe_rst_n", pipe_release_time, FORCE_RELEASE);
             read_expect(kept_address, kept_value, "LUT word across pipe_rst_n and a refused write");
             prepare_frame(16, 2, 16);
             program_frame;
@@ -1545,7 +1550,7 @@ module resets_tb;
             if (!apb_error || apb_cycles != 2)
                 fail($sformatf("START in the first cycle after pipe_rst_n: %0s after %0d cycles, PSLVERR after 2 expected",
                                apb_error ? "PSLVERR" : "OKAY", apb_cycles));
-            poll_out_of_reset("after pipe_rst_n", pipe_release_time);
+            poll_out_of_reset("after pipe_rst_n", pipe_release_time, FORCE_RELEASE);
             if (ar_total != 0 || aw_total != 0)
                 fail("AXI traffic after a refused START");
             read_expect(REG_IRQ_STATUS, IRQ_REFUS, "IRQ_STATUS after the refused START");
@@ -1562,7 +1567,7 @@ module resets_tb;
                                    apb_cut ? "cut" : apb_error ? "PSLVERR" : "OKAY", apb_cycles));
                 if (s < 2)
                     clksel_shadow = 1'b0;
-                poll_out_of_reset(what, pipe_release_time);
+                poll_out_of_reset(what, pipe_release_time, FORCE_RELEASE);
                 check_clock(what);
             end
             settle(section, 1'b0);

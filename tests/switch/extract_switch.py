@@ -17,6 +17,12 @@ CELL_LIMIT = 400
 PORTS = ("pll_a", "pll_b", "pipe_rst_n", "scan_clk", "scan_mode", "scan_en")
 BOUNDARY = ("clksel", "pipe_hold")
 
+# The switch's pclk flops sit at a leaf of the pclk tree, far from the switch.
+# The cut ends at their clock net, which the bench drives as pclk.
+PCLK_ROOT = "u_clk_apb/u_scan_mux/u_mux"
+PCLK_INPUT = "pclk"
+TREE_CELLS = ("BUF", "HB", "INV")
+
 # The bench holds these low, so the SDF's conditional arcs can be resolved
 CONSTANTS = {"scan_clk": 0, "scan_mode": 0, "scan_en": 0, "pipe_hold": 0}
 
@@ -29,6 +35,8 @@ NODES = (
     ("probe_gclk_b",     "u_clk_pipe/u_switch/u_cg_b/u_icg", "GCLK"),
     ("probe_enable_a",   "u_clk_pipe/u_switch/u_cg_a/u_icg", "ENA"),
     ("probe_enable_b",   "u_clk_pipe/u_switch/u_cg_b/u_icg", "ENA"),
+    ("probe_force_n_a",  "u_clk_pipe/u_switch/u_force_a", "B"),
+    ("probe_force_n_b",  "u_clk_pipe/u_switch/u_force_b", "B"),
 )
 NAMED_NODES = ("pipe_rst_n_s", "pipe_rst_seen")
 
@@ -204,8 +212,28 @@ def is_sequential(cell):
     return family(cell).startswith(SEQUENTIAL)
 
 
+def pclk_tree_net(netlist, driver, net, problems):
+    """True if buffers and inverters alone lead from the pclk root to the net."""
+    inversions = 0
+    for _ in range(64):
+        if net not in driver:
+            return False
+        inst, _ = driver[net]
+        if inst == PCLK_ROOT:
+            if inversions % 2:
+                problems.append("pclk tree net %s is inverted" % net)
+            return True
+        cell = family(netlist.cells[inst])
+        if not cell.startswith(TREE_CELLS):
+            return False
+        if cell.startswith("INV"):
+            inversions += 1
+        net = netlist.pins[inst].get("A")
+    return False
+
+
 def trace(netlist, liberty_outputs, kept, problems):
-    """Adds the combinational drivers of every input, up to ports and boundary nets."""
+    """Adds the combinational drivers of every input, up to ports, boundary and pclk nets."""
     driver = {}
     for inst, pins in netlist.pins.items():
         for pin in liberty_outputs(netlist.cells[inst]):
@@ -215,6 +243,7 @@ def trace(netlist, liberty_outputs, kept, problems):
     chosen = set(kept)
     queue = list(kept)
     tied_scan_inputs = []
+    pclk_flops = {}
     while queue:
         inst = queue.pop()
         cell = netlist.cells[inst]
@@ -228,6 +257,10 @@ def trace(netlist, liberty_outputs, kept, problems):
                 tied_scan_inputs.append(inst)
                 continue
             if net in BOUNDARY or net in PORTS:
+                continue
+            if (pin == "CLK" and is_sequential(cell) and inst.startswith(SEED_PREFIX)
+                    and pclk_tree_net(netlist, driver, net, problems)):
+                pclk_flops[inst] = net
                 continue
             if net in netlist.inputs:
                 problems.append("%s/%s is driven by port %s, which the bench does not drive"
@@ -248,7 +281,7 @@ def trace(netlist, liberty_outputs, kept, problems):
         if len(chosen) > CELL_LIMIT:
             problems.append("cut exceeds %d cells" % CELL_LIMIT)
             break
-    return chosen, driver, tied_scan_inputs
+    return chosen, driver, tied_scan_inputs, pclk_flops
 
 # ----------------------------------------------------------------------------
 # Constants
@@ -507,7 +540,7 @@ def combinational_model(cell, liberty):
 
 
 def write_netlist(path, netlist, chosen, tied_scan_inputs, node_nets, rewired):
-    ports_in = list(PORTS) + list(BOUNDARY)
+    ports_in = list(PORTS) + list(BOUNDARY) + [PCLK_INPUT]
     ports_out = [name for name, _ in node_nets]
     nets = set()
     lines = ["`timescale 1ns/1fs", "",
@@ -565,6 +598,28 @@ def bypass_handshake(netlist, problems):
     return {(names["enable_a"], "D"): netlist.pins[names["sel_a_stage1"]]["QN"],
             (names["enable_b"], "D"): netlist.pins[names["sel_b_stage2"]]["D"]}
 
+
+def force_tied_off():
+    """Ties both force inputs of the AND2 gates inactive, as in release 1.0."""
+    return {(inst, pin): "1'b1" for name, inst, pin in NODES if name.startswith("probe_force_n_")}
+
+
+def force_at_once(netlist, driver, problems):
+    """Sets each force flop straight from pipe_rst_n, without the pclk stages."""
+    switch = SEED_PREFIX + "u_switch/"
+    rewired = {}
+    for key in ("force_a", "force_a_stage1_n", "force_b", "force_b_stage1_n"):
+        inst = find_flop(netlist, switch + key + "$", problems)
+        if inst is None:
+            continue
+        for pin in ("SETN", "RESETN"):
+            net = netlist.pins[inst].get(pin)
+            if net in driver and not family(netlist.cells[driver[net][0]]).startswith("TIE"):
+                rewired[(inst, pin)] = "pipe_rst_n"
+    if len(rewired) != 4:
+        problems.append("%d force flop set or reset pins found, not 4" % len(rewired))
+    return rewired
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -579,7 +634,7 @@ def main():
     parser.add_argument("--sequential-models", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--delay", default="max", choices=("min", "max"))
-    parser.add_argument("--bad", default="", choices=("", "handshake", "sdf"))
+    parser.add_argument("--bad", default="", choices=("", "handshake", "sdf", "force", "noforce"))
     arguments = parser.parse_args()
 
     problems = []
@@ -602,7 +657,9 @@ def main():
             return liberty.outputs(cell)
         return ()
 
-    chosen, driver, tied_scan_inputs = trace(netlist, outputs_of, kept, problems)
+    chosen, driver, tied_scan_inputs, pclk_flops = trace(netlist, outputs_of, kept, problems)
+    if not pclk_flops:
+        problems.append("no flop under %s is clocked from the pclk tree" % SEED_PREFIX)
     for cell in sorted({netlist.cells[inst] for inst in chosen}):
         if cell not in liberty.cells:
             problems.append("no Liberty cell %s" % cell)
@@ -662,20 +719,29 @@ def main():
     # Broken copies
     rewired = {}
     drop_arcs = set()
-    if arguments.bad == "handshake":
-        rewired = bypass_handshake(netlist, problems)
+    if arguments.bad in ("handshake", "force", "noforce"):
+        if arguments.bad == "handshake":
+            rewired = bypass_handshake(netlist, problems)
+        elif arguments.bad == "force":
+            rewired = force_at_once(netlist, driver, problems)
+        else:
+            rewired = force_tied_off()
         interconnects = [entry for entry in interconnects if entry[1] not in rewired]
         for (inst, pin), net in rewired.items():
             log.append("broken: %s/%s now on %s" % (inst, pin, net))
     elif arguments.bad == "sdf":
         for inst, arcs in resolved.items():
             for arc in arcs:
-                if family(netlist.cells[inst]).startswith(("ICG", "OR", "AO")):
+                if family(netlist.cells[inst]).startswith(("ICG", "OR", "AO", "AND2")):
                     drop_arcs.add((inst, arc))
         log.append("broken: %d gate arcs left out of the SDF" % len(drop_arcs))
 
     if problems:
         return finish(problems, log)
+
+    # pclk flops clocked straight from the bench
+    for inst in pclk_flops:
+        rewired[(inst, "CLK")] = PCLK_INPUT
 
     os.makedirs(arguments.out, exist_ok=True)
     write_netlist(os.path.join(arguments.out, "switch_netlist.v"), netlist, chosen,
@@ -699,7 +765,9 @@ def main():
         counts[netlist.cells[inst]] = counts.get(netlist.cells[inst], 0) + 1
     print("cut      %d cells (%d under %s), %d SDF interconnects" % (
         len(chosen), len(kept), SEED_PREFIX, len(interconnects)))
-    print("inputs   %s" % ", ".join(list(PORTS) + list(BOUNDARY)))
+    print("inputs   %s" % ", ".join(list(PORTS) + list(BOUNDARY) + [PCLK_INPUT]))
+    for inst, net in sorted(pclk_flops.items()):
+        print("pclk     %s/CLK, cut from pclk tree net %s" % (inst, net))
     for inst in sorted(tied_scan_inputs):
         print("tied     %s/SI low (scan_en is held low)" % inst)
     for cell in sorted(counts):

@@ -7,8 +7,13 @@
 # With --bad the same bench runs on an unsynchronized mux, and the script
 # passes only if the checks catch it. With --netlist the bench runs on the
 # clock switch cut from a routed netlist, with SDF of one corner. There --bad
-# feeds each enable flop from its first select stage (handshake), or leaves
-# the gate delays out of the SDF (sdf).
+# feeds each enable flop from its first select stage (handshake), leaves the
+# gate delays out of the SDF (sdf), sets the force flops straight from
+# pipe_rst_n (force) or ties the force inputs of the AND2 gates inactive
+# (noforce). --case runs one group of cases: phases (switches at every
+# phase), recovery (sources that stop low), stophigh (sources that stop high)
+# or resetphase (pipe_rst_n at every phase of a running source). All groups
+# run by default.
 
 set -u
 
@@ -16,12 +21,14 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 here="$root/tests/switch"
 mode=good
 seed=1
+case_group=all
 netlist_dir=""
 corner=SS
 
 usage() {
-    echo "usage: $0 [--bad] [--seed=N]" >&2
-    echo "       $0 --netlist[=DIR] [--corner=SS|FF] [--bad[=handshake|sdf]] [--seed=N]" >&2
+    echo "usage: $0 [--bad] [--seed=N] [--case=GROUP]" >&2
+    echo "       $0 --netlist[=DIR] [--corner=SS|FF] [--bad[=handshake|sdf|force|noforce]] [--seed=N] [--case=GROUP]" >&2
+    echo "       GROUP is phases, recovery, stophigh, resetphase or all" >&2
     exit 2
 }
 
@@ -30,6 +37,7 @@ for argument in "$@"; do
         --bad)       mode=bad ;;
         --bad=*)     mode=bad; fault=${argument#--bad=} ;;
         --seed=*)    seed=${argument#--seed=} ;;
+        --case=*)    case_group=${argument#--case=} ;;
         --netlist)   netlist_dir="$root/build/flow/results" ;;
         --netlist=*) netlist_dir=${argument#--netlist=} ;;
         --corner=*)  corner=${argument#--corner=} ;;
@@ -39,6 +47,10 @@ done
 
 case "$seed" in
     ''|*[!0-9]*) usage ;;
+esac
+case "$case_group" in
+    phases|recovery|stophigh|resetphase|all) ;;
+    *) usage ;;
 esac
 
 # Outputs go under build/ unless DPU_SWITCH_BUILD names another folder
@@ -69,10 +81,11 @@ if [ -z "$netlist_dir" ]; then
         "$root/rtl/reset_sync.v" \
         "$root/tb/cells/kit_cells.v" || exit 1
 
-    vvp -n "$build/switch_$mode.vvp" "+seed=$seed" | tee "$build/switch_$mode.log"
+    log="$build/switch_${mode}_$case_group.log"
+    vvp -n "$build/switch_$mode.vvp" "+seed=$seed" "+case=$case_group" | tee "$log"
 
     if [ "$mode" = bad ]; then
-        if grep -q "^SWITCH FAIL" "$build/switch_$mode.log"; then
+        if grep -q "^SWITCH FAIL" "$log"; then
             echo "naive mux caught"
             exit 0
         fi
@@ -80,7 +93,7 @@ if [ -z "$netlist_dir" ]; then
         exit 1
     fi
 
-    grep -q "^SWITCH PASS" "$build/switch_$mode.log"
+    grep -q "^SWITCH PASS" "$log"
     exit
 fi
 
@@ -94,7 +107,7 @@ case "$corner" in
 esac
 fault=${fault:-handshake}
 case "$fault" in
-    handshake|sdf) ;;
+    handshake|sdf|force|noforce) ;;
     *)             usage ;;
 esac
 
@@ -179,13 +192,13 @@ iverilog -g2012 -gspecify -ginterconnect -I "$work" -o "$work/switch.vvp" -s swi
     "$work/switch_netlist.v" \
     "$work/cells.v" || exit 1
 
-(cd "$work" && vvp -n switch.vvp -sdf-verbose "+seed=$seed") >"$work/sim.log" 2>&1
-grep -v "^SDF INFO" "$work/sim.log" | tee "$work/switch.log"
+(cd "$work" && vvp -n switch.vvp -sdf-verbose "+seed=$seed" "+case=$case_group") >"$work/sim_$case_group.log" 2>&1
+grep -v "^SDF INFO" "$work/sim_$case_group.log" | tee "$work/switch_$case_group.log"
 
 # Every INTERCONNECT entry must reach a port, and nothing may be refused
 expected=$(grep -c "(INTERCONNECT " "$work/switch.sdf")
-annotated=$(grep -c "Created a vpiInterModPath" "$work/sim.log")
-refused=$(grep -c "^SDF ERROR\|^SDF WARNING" "$work/sim.log")
+annotated=$(grep -c "Created a vpiInterModPath" "$work/sim_$case_group.log")
+refused=$(grep -c "^SDF ERROR\|^SDF WARNING" "$work/sim_$case_group.log")
 echo "sdf     $annotated of $expected interconnects annotated, $refused entries refused"
 sdf_status=0
 if [ "$annotated" -ne "$expected" ] || [ "$refused" -ne 0 ]; then
@@ -198,7 +211,7 @@ fi
 # ----------------------------------------------------------------------------
 
 if [ "$mode" = bad ]; then
-    if [ "$sdf_status" -eq 0 ] && grep -q "^SWITCH FAIL" "$work/switch.log"; then
+    if [ "$sdf_status" -eq 0 ] && grep -q "^SWITCH FAIL" "$work/switch_$case_group.log"; then
         echo "broken netlist ($fault) caught"
         exit 0
     fi
@@ -206,4 +219,4 @@ if [ "$mode" = bad ]; then
     exit 1
 fi
 
-[ "$sdf_status" -eq 0 ] && grep -q "^SWITCH PASS" "$work/switch.log"
+[ "$sdf_status" -eq 0 ] && grep -q "^SWITCH PASS" "$work/switch_$case_group.log"
