@@ -17,6 +17,11 @@ set kept      0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master_name -> size flavor]} continue
+    # The switch's pclk flops that sample pipe_rst_n form a three-stage
+    # synchronizer. They stay off the chains like the switch's other flops,
+    # because the stitch keeps only stage1 and stage2 pairs adjacent, and a
+    # scan load on a middle stage would break the synchronizer in shift.
+    if {[string match u_clk_pipe/u_switch/* [$inst getName]]} continue
 
     set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$flavor]
     set name   [$inst getName]
