@@ -443,6 +443,9 @@ module dpu #(
     wire [37:0]  col_data;
     wire         col_last;
     wire         col_credit;
+    wire         head_valid;
+    wire [37:0]  head_data;
+    wire         head_taken;
     wire         vcoef_rd;
     wire [4:0]   vcoef_phase;
     wire [45:0]  vcoef_data;
@@ -474,7 +477,10 @@ module dpu #(
         .col_valid        (col_valid),
         .col_data         (col_data),
         .col_last         (col_last),
-        .col_credit       (col_credit)
+        .col_credit       (col_credit),
+        .head_valid       (head_valid),
+        .head_data        (head_data),
+        .head_taken       (head_taken)
     );
 
     wire         out_room;
@@ -501,6 +507,9 @@ module dpu #(
         .col_data         (col_data),
         .col_last         (col_last),
         .col_credit       (col_credit),
+        .head_valid       (head_valid),
+        .head_data        (head_data),
+        .head_taken       (head_taken),
         .vcoef_rd         (vcoef_rd),
         .vcoef_phase      (vcoef_phase),
         .vcoef_data       (vcoef_data),

@@ -19,6 +19,9 @@ module hscale (
     input      [37:0] col_data,
     input             col_last,
     output reg        col_credit,
+    input             head_valid,
+    input      [37:0] head_data,
+    output reg        head_taken,
     input             vcoef_rd,
     input      [4:0]  vcoef_phase,
     output reg [45:0] vcoef_data,
@@ -87,6 +90,8 @@ module hscale (
     wire        geometry_done;
     wire [9:0]  stripe_count;
     wire [30:0] first_position;
+    wire [15:0] first_column;
+    wire [15:0] last_column;
 
     stripe_geometry u_geometry (
         .clk          (gclk),
@@ -102,8 +107,8 @@ module hscale (
         .stripe_width (stripe_width),
         .done         (geometry_done),
         .n            (stripe_count),
-        .cfirst       (),
-        .clast        (),
+        .cfirst       (first_column),
+        .clast        (last_column),
         .cs           (),
         .ce           (),
         .p0           (first_position),
@@ -120,7 +125,7 @@ module hscale (
     reg  [4:0]  level;
 
     wire        pop;
-    wire [37:0] head = entry[read_ptr];
+    wire [37:0] next_column = entry[read_ptr];
 
     integer e;
 
@@ -163,21 +168,38 @@ module hscale (
     reg  [4:0]  phase;
     reg  [18:0] frac_sum;
 
-    // Window queue: entries 0-3 hold the current window, 4-7 the next one
+    // Window queue: entries 0-3 hold the current window, 4-7 the next columns
     reg  [37:0] window [0:7];
     reg  [3:0]  held;
     reg  [2:0]  advance;
     reg  [2:0]  shift;
     reg         window_ready;
 
-    wire [3:0]  need      = h_bypass ? 4'd1 : 4'd4;
-    wire        row_end   = (out_x == stripe_n - 10'd1);
-    wire        frame_row = (out_y == out_height - 13'd1);
-    wire        issue     = stripe_on && window_ready && out_room && dst_room;
-    wire [3:0]  remaining = held - {1'b0, shift};
-    wire [13:0] next_x0   = {1'b0, x0} + {4'b0, stripe_width};
+    // When scaling, a row's first four columns arrive in the head queue, two
+    // rows deep, and load the window in one cycle at the row change; the
+    // column buffer then holds only the rows' tails.
+    reg  [37:0] head_entry [0:7];
+    reg  [2:0]  head_write;
+    reg         head_read;
+    reg  [3:0]  head_level;
+    reg  [8:0]  tail_columns;
+    reg  [8:0]  tail_left;
+    reg         load_pending;
 
-    assign pop       = (level != 5'd0) && (remaining < 4'd8);
+    wire [3:0]  need       = h_bypass ? 4'd1 : 4'd4;
+    wire        row_end    = (out_x == stripe_n - 10'd1);
+    wire        frame_row  = (out_y == out_height - 13'd1);
+    wire        issue      = stripe_on && window_ready && out_room && dst_room;
+    wire [3:0]  remaining  = held - {1'b0, shift};
+    wire [13:0] next_x0    = {1'b0, x0} + {4'b0, stripe_width};
+    wire        headed     = !h_bypass;
+    wire        row_change = issue && row_end && headed;
+    wire        load       = headed && (head_level >= 4'd4)
+                             && ((row_change && !frame_row) || (load_pending && stripe_on));
+
+    // A row's tail ends with its last window, so no column of the next row
+    // is taken before the row change
+    assign pop       = (level != 5'd0) && (remaining < 4'd8) && (h_bypass || (tail_left != 9'd0));
     assign pix_issue = issue;
 
     wire [4:0]  phase_next = (geometry_done && !stripe_on) ? first_position[15:11] :
@@ -251,7 +273,7 @@ module hscale (
     // comes from flops.
     wire [3:0] held_next     = remaining + {3'd0, pop};
     wire [2:0] advance_idle  = advance - shift;
-    wire [2:0] advance_issue = !row_end ? frac_sum[18:16] : h_bypass ? 3'd1 : 3'd4;
+    wire [2:0] advance_issue = !row_end ? frac_sum[18:16] : 3'd1;
     wire [2:0] shift_idle    = (held_next < {1'b0, advance_idle}) ? held_next[2:0] : advance_idle;
     wire [2:0] shift_issue   = (held_next < {1'b0, advance_issue}) ? held_next[2:0] : advance_issue;
     wire       ready_idle    = (held_next >= {1'b0, advance_idle} + need);
@@ -269,15 +291,66 @@ module hscale (
             window_ready <= 1'b0;
         end else begin
             for (q = 0; q < 8; q = q + 1) begin
-                if (pop && (remaining == q[3:0]))
-                    window[q] <= head;
+                if (load && (q < 4))
+                    window[q] <= head_entry[{head_read, q[1:0]}];
+                else if (pop && (remaining == q[3:0]))
+                    window[q] <= next_column;
                 else if (q + {29'd0, shift} < 8)
                     window[q] <= window[q + {29'd0, shift}];
             end
-            held         <= held_next;
-            advance      <= issue ? advance_issue : advance_idle;
-            shift        <= issue ? shift_issue : shift_idle;
-            window_ready <= issue ? ready_issue : ready_idle;
+            if (load) begin
+                held         <= 4'd4;
+                advance      <= 3'd0;
+                shift        <= 3'd0;
+                window_ready <= 1'b1;
+            end else if (row_change) begin
+                held         <= 4'd0;
+                advance      <= 3'd0;
+                shift        <= 3'd0;
+                window_ready <= 1'b0;
+            end else begin
+                held         <= held_next;
+                advance      <= issue ? advance_issue : advance_idle;
+                shift        <= issue ? shift_issue : shift_idle;
+                window_ready <= issue ? ready_issue : ready_idle;
+            end
+        end
+    end
+
+    integer r;
+
+    always @(posedge gclk) begin
+        if (!rst_n || frame_abort) begin
+            for (r = 0; r < 8; r = r + 1)
+                head_entry[r] <= 38'd0;
+            head_write   <= 3'd0;
+            head_read    <= 1'b0;
+            head_level   <= 4'd0;
+            head_taken   <= 1'b0;
+            tail_columns <= 9'd0;
+            tail_left    <= 9'd0;
+            load_pending <= 1'b0;
+        end else begin
+            if (head_valid) begin
+                head_entry[head_write] <= head_data;
+                head_write             <= head_write + 3'd1;
+            end
+            if (load)
+                head_read <= !head_read;
+            head_level <= head_level + {3'd0, head_valid} - (load ? 4'd4 : 4'd0);
+            head_taken <= load;
+
+            if (frame_on && geometry_done)
+                tail_columns <= last_column[8:0] - first_column[8:0] - 9'd3;
+            if (load)
+                tail_left <= tail_columns;
+            else if (pop && headed)
+                tail_left <= tail_left - 9'd1;
+
+            if (load)
+                load_pending <= 1'b0;
+            else if (frame_start || row_change)
+                load_pending <= 1'b1;
         end
     end
 

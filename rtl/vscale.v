@@ -30,7 +30,10 @@ module vscale #(
     output reg        col_valid,
     output reg [37:0] col_data,
     output reg        col_last,
-    input             col_credit
+    input             col_credit,
+    output reg        head_valid,
+    output reg [37:0] head_data,
+    input             head_taken
 );
 
     localparam BUFFERS = VTAPS + 1;
@@ -126,12 +129,30 @@ module vscale #(
     wire [13:0] next_x0     = {1'b0, x0} + {4'b0, stripe_width};
     wire [13:0] stripe_rows = {1'b0, rl} + 14'd1;
 
-    // Slots per row are virtual columns; reads are the distinct line buffer addresses
-    reg  [8:0] stripe_slots;
-    reg  [8:0] stripe_reads;
-    reg        stripe_lead;
+    // Slots per row are virtual columns; reads are the distinct line buffer
+    // addresses. When scaling, the first four slots of a row are the head
+    // and the rest the tail.
+    reg  [8:0] stripe_tail_slots;
+    reg  [2:0] stripe_tail_addr;
+    reg  [8:0] stripe_tail_reads;
+    reg  [7:0] stripe_head_addr;
 
-    wire [15:0] slot_span = last_column - first_column + 16'd1;
+    wire [15:0] slot_span  = last_column - first_column + 16'd1;
+    wire [8:0]  last_addr  = ce[8:0] - cs[8:0];
+    wire        lead       = first_column[15];
+    wire [2:0]  tail_first = (last_addr < (lead ? 9'd3 : 9'd4)) ? last_addr[2:0] : (lead ? 3'd3 : 3'd4);
+
+    // Address of head slot k: column first_column + k, clamped to the buffer
+    function [1:0] head_address;
+        input [1:0] slot;
+        input       lead_slot;
+        input [8:0] last;
+        reg   [1:0] word;
+        begin
+            word = (lead_slot && (slot != 2'd0)) ? slot - 2'd1 : slot;
+            head_address = ({7'd0, word} > last) ? last[1:0] : word;
+        end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Row preparation (vertical position and tap buffers)
@@ -159,6 +180,7 @@ module vscale #(
 
     wire [18:0] vfrac_sum = {3'b0, vfrac} + {1'b0, vstep};
     wire        start_row;
+    reg         ready;
 
     wire [12:0] pend_first_row = pend_row[12:0];
     wire [12:0] pend_last_row  = pend_row[13*VTAPS-1 -: 13];
@@ -204,9 +226,10 @@ module vscale #(
             pend_last      <= 1'b0;
             geometry_start <= 1'b0;
             x0             <= 13'd0;
-            stripe_slots   <= 9'd0;
-            stripe_reads   <= 9'd0;
-            stripe_lead    <= 1'b0;
+            stripe_tail_slots <= 9'd0;
+            stripe_tail_addr  <= 3'd0;
+            stripe_tail_reads <= 9'd0;
+            stripe_head_addr  <= 8'd0;
             vcoef_rd       <= 1'b0;
             vcoef_phase    <= 5'd0;
         end else begin
@@ -225,9 +248,11 @@ module vscale #(
 
                 PREP_GEOM: begin
                     if (geometry_done) begin
-                        stripe_slots <= h_bypass ? stripe_count[8:0] : slot_span[8:0];
-                        stripe_reads <= ce[8:0] - cs[8:0] + 9'd1;
-                        stripe_lead  <= first_column[15];
+                        stripe_tail_slots <= h_bypass ? stripe_count[8:0] : slot_span[8:0] - 9'd4;
+                        stripe_tail_addr  <= h_bypass ? 3'd0 : tail_first;
+                        stripe_tail_reads <= last_addr + 9'd1 - (h_bypass ? 9'd0 : {6'd0, tail_first});
+                        stripe_head_addr  <= {head_address(2'd3, lead, last_addr), head_address(2'd2, lead, last_addr),
+                                              head_address(2'd1, lead, last_addr), head_address(2'd0, lead, last_addr)};
                         prep_row     <= 13'd0;
                         vfrac        <= 16'd0;
                         position     <= v_bypass ? 17'sd0 : -$signed(OFF_17);
@@ -324,58 +349,176 @@ module vscale #(
     end
 
     // ------------------------------------------------------------------------
-    // Reader
+    // Head copies
+    // ------------------------------------------------------------------------
+
+    // The first four words of every line buffer are kept in flops as they
+    // are written, so that a row's first columns can be filtered while the
+    // single-port buffers serve the previous row
+    localparam COPY_BITS = $clog2(4 * BUFFERS);
+
+    reg  [31:0] head_copy [0:4*BUFFERS-1];
+    wire [4:0]  copy_write = {write_buf, lb_wr_addr[1:0]};
+    integer     h;
+
+    always @(posedge gclk) begin
+        if (!rst_n) begin
+            for (h = 0; h < 4*BUFFERS; h = h + 1)
+                head_copy[h] <= 32'd0;
+        end else if (lb_wr_en && (lb_wr_addr[7:2] == 6'd0)) begin
+            head_copy[copy_write[COPY_BITS-1:0]] <= lb_wr_data;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Head lane
+    // ------------------------------------------------------------------------
+
+    // A prepared row is taken here first. When scaling, its first four
+    // slots come from the head copies and go to the horizontal filter's
+    // head queue; the row then passes to the tail lane for the rest.
+    reg                 head_hold;
+    reg  [2:0]          head_count;
+    reg  [3*VTAPS-1:0]  head_buf;
+    reg  [12:0]         head_first_row;
+    reg                 head_last;
+    reg  [7:0]          head_addr;
+    reg  [8:0]          head_tail_slots;
+    reg  [2:0]          head_tail_addr;
+    reg  [8:0]          head_tail_reads;
+    reg                 head_coef_due;
+    reg  [9*VTAPS-1:0]  head_coef;
+    reg  [1:0]          heads_out;
+    reg                 rebase_due;
+
+    wire reading_idle;
+    wire has_credit_now;
+
+    wire head_busy  = !h_bypass && (head_count != 3'd4);
+    wire take       = (prep_state == PREP_WAIT) && ready && !head_hold && !head_busy && !rebase_due
+                      && (h_bypass || (heads_out != 2'd2));
+    // The tail lane may take the row while its head is still issued, since
+    // its own reads keep the row's buffers. A row without tail reads, or the
+    // stripe's last row, whose last read releases every buffer, waits for
+    // the head to end.
+    wire head_issue = head_busy;
+    wire head_early = (head_tail_reads > 9'd4) && !head_last;
+    wire hand_ready = head_hold && !head_coef_due && reading_idle && (!head_busy || head_early);
+    wire tail_start = hand_ready && has_credit_now && (head_tail_slots != 9'd0);
+    wire tail_skip  = hand_ready && (head_tail_slots == 9'd0);
+    wire hand       = tail_start || tail_skip;
+
+    assign start_row = take;
+
+    // Coefficients of the row taken, kept for both lanes
+    reg  [9*VTAPS-1:0] coef_next;
+    integer            j;
+
+    always @(*) begin
+        for (j = 0; j < VTAPS; j = j + 1) begin
+            if (!v_bypass)
+                coef_next[9*j +: 9] = vcoef_data[9*j +: 9];
+            else if (j == OFF)
+                coef_next[9*j +: 9] = 9'd128;
+            else
+                coef_next[9*j +: 9] = 9'd0;
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (!rst_n || frame_abort) begin
+            head_hold       <= 1'b0;
+            head_count      <= 3'd4;
+            head_buf        <= {3*VTAPS{1'b0}};
+            head_first_row  <= 13'd0;
+            head_last       <= 1'b0;
+            head_addr       <= 8'd0;
+            head_tail_slots <= 9'd0;
+            head_tail_addr  <= 3'd0;
+            head_tail_reads <= 9'd0;
+            head_coef_due   <= 1'b0;
+            head_coef       <= {9*VTAPS{1'b0}};
+            heads_out       <= 2'd0;
+            rebase_due      <= 1'b0;
+        end else begin
+            head_coef_due <= take;
+            heads_out     <= heads_out + {1'b0, take && !h_bypass} - {1'b0, head_taken};
+            if (head_coef_due)
+                head_coef <= coef_next;
+            if (take) begin
+                head_hold       <= 1'b1;
+                head_count      <= h_bypass ? 3'd4 : 3'd0;
+                head_buf        <= pend_buf;
+                head_first_row  <= pend_first_row;
+                head_last       <= pend_last;
+                head_addr       <= stripe_head_addr;
+                head_tail_slots <= stripe_tail_slots;
+                head_tail_addr  <= stripe_tail_addr;
+                head_tail_reads <= stripe_tail_reads;
+            end else begin
+                if (hand)
+                    head_hold <= 1'b0;
+                if (head_issue)
+                    head_count <= head_count + 3'd1;
+            end
+            if (take && pend_last)
+                rebase_due <= 1'b1;
+            else if (rebase)
+                rebase_due <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Tail lane
     // ------------------------------------------------------------------------
 
     reg                 reading;
     reg  [8:0]          slots_left;
     reg  [8:0]          reads_left;
-    reg                 lead_left;
     reg  [7:0]          read_next;
     reg  [3*VTAPS-1:0]  read_buf;
     reg  [12:0]         read_first_row;
     reg                 read_last;
     reg  [4:0]          credits;
     reg                 has_credit;
-    reg                 ready;
 
     wire       step       = reading && has_credit;
 
-    assign start_row = !reading && ready && has_credit;
+    assign reading_idle   = !reading;
+    assign has_credit_now = has_credit;
 
-    wire       issue      = start_row || step;
-    wire       read_now   = start_row || (step && !lead_left && (reads_left != 9'd0));
-    wire       last_read  = start_row ? (stripe_reads == 9'd1)
-                                      : (step && !lead_left && (reads_left == 9'd1));
-    wire       last_slot  = start_row ? (stripe_slots == 9'd1) : (step && (slots_left == 9'd1));
-    wire [7:0] read_addr  = start_row ? 8'd0 : read_next;
+    wire       issue      = tail_start || step;
+    wire       read_now   = tail_start || (step && (reads_left != 9'd0));
+    wire       last_read  = tail_start ? (head_tail_reads == 9'd1)
+                                       : (step && (reads_left == 9'd1));
+    wire       last_slot  = tail_start ? (head_tail_slots == 9'd1) : (step && (slots_left == 9'd1));
+    wire [7:0] read_addr  = tail_start ? {5'd0, head_tail_addr} : read_next;
 
-    wire [3*VTAPS-1:0] issue_buf = start_row ? pend_buf : read_buf;
+    wire [3*VTAPS-1:0] issue_buf = tail_start ? head_buf : read_buf;
 
-    assign rebase = last_read && (start_row ? pend_last : read_last);
+    // A row without tail slots read its last column in the head lane
+    assign rebase = (last_read && (tail_start ? head_last : read_last)) || (tail_skip && head_last);
 
     // State after this cycle
-    wire        reading_next    = start_row ? (stripe_slots != 9'd1) : (reading && !last_slot);
-    wire [8:0]  reads_left_next = start_row ? stripe_reads - 9'd1
-                                            : reads_left - {8'd0, read_now};
-    wire        reads_over_next = start_row ? (stripe_reads == 9'd1)
-                                : read_now  ? (reads_left == 9'd1)
-                                            : (reads_left == 9'd0);
-    wire        reads_one_next  = start_row ? (stripe_reads == 9'd2)
-                                : read_now  ? (reads_left == 9'd2)
-                                            : (reads_left == 9'd1);
-    wire        lead_left_next  = start_row ? stripe_lead : (lead_left && !step);
+    wire        reading_next    = tail_start ? (head_tail_slots != 9'd1) : (reading && !last_slot);
+    wire [8:0]  reads_left_next = tail_start ? head_tail_reads - 9'd1
+                                             : reads_left - {8'd0, read_now};
+    wire        reads_over_next = tail_start ? (head_tail_reads == 9'd1)
+                                : read_now   ? (reads_left == 9'd1)
+                                             : (reads_left == 9'd0);
+    wire        reads_one_next  = tail_start ? (head_tail_reads == 9'd2)
+                                : read_now   ? (reads_left == 9'd2)
+                                             : (reads_left == 9'd1);
     wire [4:0]  credits_next    = credits - {4'd0, issue} + {4'd0, col_credit};
     wire        credit_next     = col_credit || (issue ? (credits != 5'd1) : has_credit);
-    wire [12:0] first_row_next  = start_row ? pend_first_row : read_first_row;
-    wire        read_last_next  = start_row ? pend_last : read_last;
+    wire [12:0] first_row_next  = tail_start ? head_first_row : read_first_row;
+    wire        read_last_next  = tail_start ? head_last : read_last;
 
     always @(posedge gclk) begin
         if (!rst_n || frame_abort) begin
             reading        <= 1'b0;
             slots_left     <= 9'd0;
             reads_left     <= 9'd0;
-            lead_left      <= 1'b0;
             read_next      <= 8'd0;
             read_buf       <= {3*VTAPS{1'b0}};
             read_first_row <= 13'd0;
@@ -386,18 +529,17 @@ module vscale #(
         end else begin
             reading    <= reading_next;
             reads_left <= reads_left_next;
-            lead_left  <= lead_left_next;
             credits    <= credits_next;
             has_credit <= credit_next;
-            ready      <= (prep_state == PREP_WAIT) && !start_row
+            ready      <= (prep_state == PREP_WAIT) && !take
                           && (rebase ? ({1'b0, pend_last_row} < done_rebase)
                                      : ({1'b0, pend_last_row} < done_plain));
-            if (start_row) begin
-                slots_left     <= stripe_slots - 9'd1;
-                read_next      <= 8'd1;
-                read_buf       <= pend_buf;
-                read_first_row <= pend_first_row;
-                read_last      <= pend_last;
+            if (tail_start) begin
+                slots_left     <= head_tail_slots - 9'd1;
+                read_next      <= {5'd0, head_tail_addr} + 8'd1;
+                read_buf       <= head_buf;
+                read_first_row <= head_first_row;
+                read_last      <= head_last;
             end else if (step) begin
                 slots_left <= slots_left - 9'd1;
                 if (read_now)
@@ -410,31 +552,39 @@ module vscale #(
     // Buffer release
     // ------------------------------------------------------------------------
 
-    // Oldest source row still to be read, relative to the reader's stripe
+    // Oldest source row still to be read, relative to the reader's stripe.
+    // Rows wait in order: the tail lane's, the head lane's, the prepared one.
     reg  [13:0] keep_row;
 
-    wire        pend_ready   = (prep_state == PREP_WAIT) && !start_row;
-    wire        reads_remain = reading_next && !reads_over_next;
-    wire [13:0] keep_row_next = rebase       ? 14'd0 :
-                                reads_remain ? {1'b0, first_row_next} :
-                                pend_ready   ? {1'b0, pend_first_row} :
-                                               keep_row;
+    wire        pend_ready      = (prep_state == PREP_WAIT) && !take;
+    wire        hold_next       = take || (head_hold && !hand);
+    wire [12:0] hold_first_next = take ? pend_first_row : head_first_row;
+    wire        reads_remain    = reading_next && !reads_over_next;
+    wire [13:0] keep_row_next   = rebase       ? 14'd0 :
+                                  reads_remain ? {1'b0, first_row_next} :
+                                  hold_next    ? {1'b0, hold_first_next} :
+                                  pend_ready   ? {1'b0, pend_first_row} :
+                                                 keep_row;
 
     // The next slot is certain to be the row's last read, so a write may follow it
-    wire        last_read_due = reading_next && !lead_left_next && reads_one_next && credit_next;
+    wire        last_read_due = reading_next && reads_one_next && credit_next;
 
     // Room against each candidate release row, chosen late by the read state.
     // At a rebase the release row is zero, and no last read is due with it.
     wire        free_rebase    = (begun_rebase < BUFFERS_14);
     wire        free_stripe    = (begun_plain < stripe_rows + BUFFERS_14);
     wire        free_pend      = (begun_plain < {1'b0, pend_first_row} + BUFFERS_14);
+    wire        free_hold      = (begun_plain < {1'b0, hold_first_next} + BUFFERS_14);
+    wire        free_head      = (begun_plain < {1'b0, head_first_row} + BUFFERS_14);
     wire        free_read      = (begun_plain < {1'b0, read_first_row} + BUFFERS_14);
     wire        free_keep_row  = (begun_plain < keep_row + BUFFERS_14);
-    wire        free_first     = start_row      ? free_pend : free_read;
+    wire        free_first     = tail_start     ? free_head : free_read;
     wire        free_following = read_last_next ? free_stripe :
+                                 hold_next      ? free_hold :
                                  pend_ready     ? free_pend :
                                                   free_first;
     wire        free_keep      = reads_remain   ? free_first :
+                                 hold_next      ? free_hold :
                                  pend_ready     ? free_pend :
                                                   free_keep_row;
 
@@ -488,7 +638,42 @@ module vscale #(
     // Vertical filter
     // ------------------------------------------------------------------------
 
-    // Stage 1: slot tags while the buffers read
+    // Product of tap k, component c at 19 * (3 * k + c)
+    function [57*VTAPS-1:0] tap_products;
+        input [32*VTAPS-1:0] pixels;
+        input [9*VTAPS-1:0]  weights;
+        integer tap;
+        integer part;
+        begin
+            for (tap = 0; tap < VTAPS; tap = tap + 1)
+                for (part = 0; part < 3; part = part + 1)
+                    tap_products[19*(3*tap+part) +: 19] = $signed({1'b0, pixels[32*tap+10*part +: 10]})
+                                                        * $signed(weights[9*tap +: 9]);
+        end
+    endfunction
+
+    // The products are reduced together before one carry-propagate add
+    function [35:0] tap_color;
+        input [57*VTAPS-1:0] products;
+        integer tap;
+        integer part;
+        reg signed [22:0] total;
+        begin
+            for (part = 0; part < 3; part = part + 1) begin
+                total = 23'sd16;
+                for (tap = 0; tap < VTAPS; tap = tap + 1)
+                    total = total + $signed({{4{products[19*(3*tap+part)+18]}}, products[19*(3*tap+part) +: 19]});
+                if (total < 23'sd0)
+                    tap_color[12*part +: 12] = 12'd0;
+                else if (total[22:17] != 6'd0)
+                    tap_color[12*part +: 12] = 12'd4095;
+                else
+                    tap_color[12*part +: 12] = total[16:5];
+            end
+        end
+    endfunction
+
+    // Tail lane, stage 1: slot tags while the buffers read
     reg                 tag_valid;
     reg                 tag_read;
     reg                 tag_first;
@@ -508,9 +693,6 @@ module vscale #(
     reg  [57*VTAPS-1:0] product;
 
     reg  [32*VTAPS-1:0] tap_select;
-    reg  [57*VTAPS-1:0] product_next;
-    reg  [35:0]         color_next;
-    reg  signed [22:0]  total;
     integer k;
     integer c;
 
@@ -520,29 +702,6 @@ module vscale #(
             for (c = 0; c < BUFFERS; c = c + 1)
                 if (tag_buf[3*k +: 3] == c[2:0])
                     tap_select[32*k +: 32] = line_data[32*c +: 32];
-        end
-    end
-
-    // Product of tap k, component c at 19 * (3 * k + c)
-    always @(*) begin
-        for (k = 0; k < VTAPS; k = k + 1)
-            for (c = 0; c < 3; c = c + 1)
-                product_next[19*(3*k+c) +: 19] = $signed({1'b0, tap_pixel[32*k+10*c +: 10]})
-                                               * $signed(coef[9*k +: 9]);
-    end
-
-    // The products are reduced together before one carry-propagate add
-    always @(*) begin
-        for (c = 0; c < 3; c = c + 1) begin
-            total = 23'sd16;
-            for (k = 0; k < VTAPS; k = k + 1)
-                total = total + $signed({{4{product[19*(3*k+c)+18]}}, product[19*(3*k+c) +: 19]});
-            if (total < 23'sd0)
-                color_next[12*c +: 12] = 12'd0;
-            else if (total[22:17] != 6'd0)
-                color_next[12*c +: 12] = 12'd4095;
-            else
-                color_next[12*c +: 12] = total[16:5];
         end
     end
 
@@ -567,7 +726,7 @@ module vscale #(
         end else begin
             tag_valid <= issue;
             tag_read  <= read_now;
-            tag_first <= start_row;
+            tag_first <= tail_start;
             tag_last  <= last_slot;
             tag_buf   <= issue_buf;
 
@@ -576,25 +735,62 @@ module vscale #(
             tap_last  <= tag_last;
             if (tag_read)
                 tap_pixel <= tap_select;
-            if (tag_first) begin
-                for (k = 0; k < VTAPS; k = k + 1) begin
-                    if (!v_bypass)
-                        coef[9*k +: 9] <= vcoef_data[9*k +: 9];
-                    else if (k == OFF)
-                        coef[9*k +: 9] <= 9'd128;
-                    else
-                        coef[9*k +: 9] <= 9'd0;
-                end
-            end
+            if (tag_first)
+                coef <= head_coef;
 
             product_valid <= tap_valid;
             product_last  <= tap_last;
             product_alpha <= tap_pixel[32*OFF+30 +: 2];
-            product       <= product_next;
+            product       <= tap_products(tap_pixel, coef);
 
             col_valid <= product_valid;
             col_last  <= product_last;
-            col_data  <= {product_alpha, color_next};
+            col_data  <= {product_alpha, tap_color(product)};
+        end
+    end
+
+    // Head lane, stage 1: tap pixels from the head copies
+    reg                 head_tap_valid;
+    reg  [32*VTAPS-1:0] head_tap_pixel;
+
+    // Stage 2: products
+    reg                 head_product_valid;
+    reg  [1:0]          head_product_alpha;
+    reg  [57*VTAPS-1:0] head_product;
+
+    reg  [32*VTAPS-1:0] head_select;
+    reg  [1:0]          head_word;
+    reg  [4:0]          copy_read;
+    integer             m;
+
+    always @(*) begin
+        head_word = head_addr[2*head_count[1:0] +: 2];
+        for (m = 0; m < VTAPS; m = m + 1) begin
+            copy_read = {head_buf[3*m +: 3], head_word};
+            head_select[32*m +: 32] = head_copy[copy_read[COPY_BITS-1:0]];
+        end
+    end
+
+    always @(posedge gclk) begin
+        if (!rst_n || frame_abort) begin
+            head_tap_valid     <= 1'b0;
+            head_tap_pixel     <= {32*VTAPS{1'b0}};
+            head_product_valid <= 1'b0;
+            head_product_alpha <= 2'd0;
+            head_product       <= {57*VTAPS{1'b0}};
+            head_valid         <= 1'b0;
+            head_data          <= 38'd0;
+        end else begin
+            head_tap_valid <= head_issue;
+            if (head_issue)
+                head_tap_pixel <= head_select;
+
+            head_product_valid <= head_tap_valid;
+            head_product_alpha <= head_tap_pixel[32*OFF+30 +: 2];
+            head_product       <= tap_products(head_tap_pixel, head_coef);
+
+            head_valid <= head_product_valid;
+            head_data  <= {head_product_alpha, tap_color(head_product)};
         end
     end
 

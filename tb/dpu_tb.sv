@@ -1612,6 +1612,38 @@ module dpu_tb;
         $display("FIGURE downscale_input_per_kcycle %0.1f", rate);
     endtask
 
+    // Upscaling rate at the widest and the narrowest stripes, with the
+    // vertical filter bypassed and in use. Read data returns 20 ns after
+    // each AR and write responses 10 ns after the last beat, every channel
+    // always ready; every HCOEF and VCOEF phase holds a written word.
+    task automatic uprate_frame(string what, int width, int height, int src_width, int src_height,
+                                int stripe, int hstep, int vstep, real period);
+        real rate;
+        predicted_frame_setup(width, height, src_width, src_height, stripe, 0, 5'h0, 8'hFF, hstep, vstep);
+        predicted_frame(what);
+        rate = output_rate(period);
+        $display("- %s: %0.1f output pixels per 1000 cycles", what, rate);
+        if (rate < 996.0)
+            fail($sformatf("%s: %0.1f output pixels per 1000 cycles, below 996", what, rate));
+    endtask
+
+    task automatic test_uprate();
+        nearest_tables();
+        traffic(20, 100);
+        u_memory.b_delay_ps = 10000;
+        uprate_frame("h 0xFFDD, v 1.0, stripe 248", 248, 32, 249, 34, 248, 32'h0FFDD, 32'h10000, period_a);
+        uprate_frame("h 0xFFFF, v 0xFFFF, stripe 248", 248, 32, 249, 34, 248, 32'h0FFFF, 32'h0FFFF, period_a);
+        uprate_frame("h 0xFFFF, v 1.0, stripe 8", 248, 32, 249, 34, 8, 32'h0FFFF, 32'h10000, period_a);
+        uprate_frame("h 0xFFFF, v 0x4000, stripe 64", 128, 32, 129, 10, 64, 32'h0FFFF, 32'h04000, period_a);
+        uprate_frame("h 0xC000, v 0x4000, stripe 8", 128, 32, 97, 10, 8, 32'h0C000, 32'h04000, period_a);
+        write_ok(REG_CLKSEL, 32'h1);
+        wait_clock_status(ST_CLK_B, "low mode");
+        uprate_frame("low mode, h 0xFFFF, v 0xC000, stripe 8", 128, 32, 129, 26, 8, 32'h0FFFF, 32'h0C000,
+                     PLL_B_PERIOD);
+        write_ok(REG_CLKSEL, 32'h0);
+        wait_clock_status(ST_CLK_A, "high mode");
+    endtask
+
     task automatic wait_clock_status(logic [4:0] expected, string what);
         logic [4:0] status;
         real        deadline;
@@ -2755,6 +2787,7 @@ module dpu_tb;
             "upscale":   test_upscale();
             "downscale": test_downscale();
             "low":       test_low();
+            "uprate":    test_uprate();
             "clkswitch": test_clkswitch();
             "resets":    test_resets();
             "sweep":     test_sweep();
