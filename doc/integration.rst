@@ -137,10 +137,12 @@ pipe_clk is moved between pll_a and pll_b by software, in these steps:
    pclk, so they follow the switch by up to three pclk cycles.
 
 A frame or a table access in progress carries on with the new clock, and its
-result does not change. CLKSEL is reset only by pipe_rst_n. While pipe_rst_n
-is asserted and for two pclk cycles after its release, CLKSEL reads 0 and a
-write to it has no effect. A value written while the pipe domain is in reset
-or pipe_clk is stopped is held and taken by the switch as soon as it can run.
+result does not change. CLKSEL is reset only by pipe_rst_n. A register write
+takes effect at the end of its first access cycle. While pipe_rst_n is
+asserted and for two pclk cycles after its release (three when the release is
+sampled late), CLKSEL reads 0 and a write to it has no effect. A value written
+while the pipe domain is in reset or pipe_clk is stopped is held and taken by
+the switch as soon as it can run.
 
 The switchover simulation of the routed netlist of run R11 with SDF made 257
 switches in each direction and hit all 64 phase cells between the sources in
@@ -161,7 +163,8 @@ FF     0.5020           0.4980          5.79 pll_b cycles (9.654 ns)
 =======================
 
 The switch passes the selected source's pulses as they come, so a short
-pulse at a PLL output also reaches pipe_clk. How a stopped output is
+pulse at a PLL output also reaches pipe_clk. A running frame waits while
+pipe_clk is stopped and completes when it runs again. How a stopped output is
 handled differs between the two releases.
 
 3.1 Release 1.0
@@ -250,17 +253,18 @@ pclk cycles, is set by the slowest observer, pclk, which must sample the pipe an
 states and must return CLKSEL to its reset value before the switch leaves
 reset.
 
-============ ========================= ======= ===================== =================
+============ ========================= ======= ===================== ============================
 Reset        Resets                    Minimum Clock while asserted  Domain leaves
                                                                      reset
-============ ========================= ======= ===================== =================
-pipe_rst_n   pipe domain, clock        40 ns   pll_a (the switch     2 pipe_clk cycles
-             switch, CLKSEL                    needs none)           after release
+============ ========================= ======= ===================== ============================
+pipe_rst_n   pipe domain, clock        40 ns   pll_a and pclk        2 pipe_clk cycles after
+             switch, CLKSEL                                          pipe_clk runs again
+                                                                     (specification, section 2.1)
 fclk_rst_n   fclk domain, AXI          40 ns   fclk                  2 fclk cycles
              interfaces                                              after release
 pclk_rst_n   register file except      40 ns   pclk                  2 pclk cycles
              CLKSEL                                                  after release
-============ ========================= ======= ===================== =================
+============ ========================= ======= ===================== ============================
 
 The resets have no required order. Each may be asserted alone at any time, and
 at power-up they may be asserted together, with pll_a, fclk and pclk running

@@ -398,7 +398,7 @@ extension.
      - START
      - WO
      - 
-     - [0] 1 starts a frame (section 4.1), 0 has no effect
+     - [0] 1 starts a frame (section 4.1), 0 has no effect. Reads 0
    * - 0x00C
      - STATUS
      - RO
@@ -504,7 +504,7 @@ extension.
      - HIST_CLEAR
      - WO
      - 
-     - [0] 1 zeroes both histogram banks (table access)
+     - [0] 1 zeroes both histogram banks (table access). Reads 0
    * - 0x1000 + 4i
      - HIST[i], i = 0 to 255
      - RO
@@ -622,8 +622,9 @@ IRQ_STATUS and IRQ_ENABLE one pclk cycle later.
 PREADY is registered. A transfer to an ordinary register has two access
 cycles, with PREADY in the second. START and table accesses hold PREADY low
 until the other clock domains answer, or until 64 access cycles have passed,
-so that PREADY is 1 in the 65th. While the register file is in reset PREADY
-is 0.
+so that PREADY is 1 in the 65th. START and every table access other than
+HIST_CLEAR end within eight access cycles while pipe_clk runs. While the
+register file is in reset PREADY is 0.
 
 A write to START with bit 0 = 1 is refused with PSLVERR, and sets
 IRQ_STATUS.REFUSED, when BUSY is 1, when STATUS.PIPE_RESET or
@@ -631,22 +632,21 @@ STATUS.FCLK_RESET is 1, or when the frame registers fail the check of the
 specification, section 3.2. The refusal takes two access cycles and starts
 nothing. Otherwise the frame starts. The pipe and fclk domains each copy the
 frame registers (CTRL, GALPHA, the surface, size, step and stripe registers,
-and CSC1 and CSC2) and acknowledge, and the transfer then ends with OKAY,
-about six access cycles after it began at 1 GHz. The copies are made while
-the START transfer is still open, so no register write can meet them. When
-both domains report their part done, IRQ_STATUS.DONE is set. BUSY clears a few
-pclk cycles after DONE, when both acknowledges have dropped.
+and CSC1 and CSC2) and acknowledge, and the transfer then ends with OKAY. The
+copies are made while the START transfer is still open, so no register write
+can meet them. When both domains report their part done, IRQ_STATUS.DONE is
+set. BUSY clears a few pclk cycles after DONE, when both acknowledges have
+dropped.
 
 4.2 Table accesses
 ------------------
 
 HIST reads, LUT reads and writes, coefficient reads and writes and HIST_CLEAR
 writes with bit 0 = 1 are table accesses, carried out in the pipe domain. They
-end with PSLVERR at once and have no effect while BUSY or STATUS.PIPE_RESET is
-1. A write to HIST is ignored with OKAY.
+end with PSLVERR in two access cycles and have no effect while BUSY or
+STATUS.PIPE_RESET is 1. A write to HIST is ignored with OKAY.
 
-A LUT or HIST access takes about six access cycles. HIST_CLEAR takes 256
-pipe_clk cycles, about 32 access cycles with pll_a and 49 with pll_b. A write
+HIST_CLEAR ends within 256 pipe_clk cycles plus eight access cycles. A write
 to a coefficient low word only loads a staging register and ends in two access
 cycles. A write to a high word writes the 46-bit word of its own phase and
 table from the high word's bits [13:0] and the staging register. One staging
@@ -663,24 +663,27 @@ domain then flushes. The read master stops issuing, keeps RREADY high and
 discards read data until every outstanding burst has ended. The write master
 stops taking output beats, completes each write whose address it has sent
 (address and data are presented together, so that write carries its own
-output beat), and collects every write response. BUSY stays 1 until both have
-finished, and the surfaces are left partly written.
+output beat), and collects every write response. No new read burst or write
+is presented later than two pclk cycles and six fclk cycles after the reset is
+asserted. BUSY stays 1 until both have finished, and the surfaces are left
+partly written.
 
 4.4 Timeout and pipe hold
 -------------------------
 
 If START or a table access is not acknowledged within 64 access cycles (for
 example because pipe_clk is stopped), the transfer ends with PSLVERR,
-IRQ_STATUS.TIMEOUT is set and the request is withdrawn. If the pipe domain had
-not acknowledged, the pipe domain (not the clock switch) is then held in reset,
-with STATUS.PIPE_RESET = 1, until one pipe_clk edge has been seen in reset.
-The request that timed out therefore has no later effect, unless scan_mode is
+IRQ_STATUS.TIMEOUT is set and the request is withdrawn. A START that times out
+sets TIMEOUT, not ABORT. If the pipe domain had not acknowledged, the pipe
+domain (not the clock switch) is then held in reset, with
+STATUS.PIPE_RESET = 1, until one pipe_clk edge has been seen in reset. The
+request that timed out therefore has no later effect, unless scan_mode is
 raised while the hold lasts: scan mode keeps the pipe reset released, so a
-table write still in the pipe side's synchronizer can then land, and the
-table word holds either its old value or that write's data. While pipe_clk is
-stopped the hold lasts. A stopped pll_a or pll_b is left by asserting
-pipe_rst_n and then selecting the running source in CLKSEL, as the
-specification, section 2.1, describes.
+table write still in the pipe side's synchronizer can then land. A table
+write that times out may already have been written, so the word holds its old
+value or the write's data. While pipe_clk is stopped the hold lasts. A stopped
+pll_a or pll_b is left by asserting pipe_rst_n and then selecting the running
+source in CLKSEL, as the specification, section 2.1, describes.
 
 5 Concurrent requests
 =====================
@@ -749,11 +752,13 @@ A CLKSEL write ends with OKAY at once in every state. The new value reaches
 the clock switch, which stops pipe_clk for a few cycles and then runs it from
 the new source. A frame or table access in progress continues on the new
 clock, and its result is unchanged. CLKSEL is reset by pipe_rst_n, and
-pclk_rst_n does not change it, so a pclk reset does not move pipe_clk. While
-pipe_rst_n is asserted and for two pclk cycles after its release, CLKSEL reads
-0 and writes to it have no effect. A value written later, while the pipe domain
-is still in reset or pipe_clk is stopped, is held in the pclk domain and is
-taken by the switch as soon as it can run.
+pclk_rst_n does not change it, so a pclk reset does not move pipe_clk. A
+register write takes effect at the end of its first access cycle. While
+pipe_rst_n is asserted and for two pclk cycles after its release (three when
+the release is sampled late), CLKSEL reads 0 and writes to it have no effect.
+A value written later, while the pipe domain is still in reset or pipe_clk is
+stopped, is held in the pclk domain and is taken by the switch as soon as it
+can run.
 
 5.6 Resets
 ----------

@@ -157,10 +157,14 @@ clock. The length is set by the slowest observer: pclk must sample the pipe
 and fclk reset states, and CLKSEL must return to its reset value in the pclk
 domain before the switch leaves reset. In release 1.1 the same length also
 sets the force: a 40 ns pulse is sampled low by at least three pclk edges,
-so reset_long_n asserts and later releases; no longer pulse is needed. A domain leaves reset two cycles of its
-own clock after the port is released. No port accepts a transfer while the
-logic behind it is in reset: APB waits with PREADY low, and the AXI masters
-keep their valid and ready outputs low.
+so reset_long_n asserts and later releases; no longer pulse is needed. pclk
+must run while pipe_rst_n is asserted and for four pclk cycles after its
+release, because the force is set and released through pclk flops. The fclk
+and pclk domains leave reset two cycles of their own clock after the port is
+released, and the pipe domain two pipe_clk cycles after pipe_clk runs again
+(section 2.1). No port accepts a transfer while the logic behind it is in
+reset: APB waits with PREADY low, and the AXI masters keep their valid and
+ready outputs low.
 
 3 Frame and pipeline
 ====================
@@ -188,9 +192,9 @@ set. OUT_WIDTH is a multiple of 8, so every output beat is one full tile row.
 The output is processed in vertical stripes of STRIPE_WIDTH output columns, a
 multiple of 8. Stripe k covers the output columns X0 = k * STRIPE_WIDTH to
 X0 + n - 1, where n = min(STRIPE_WIDTH, OUT_WIDTH - X0). Stripes run left to
-right; inside a stripe the rows run top to bottom. Every stripe starts and
-ends on a tile column, so no output beat or destination entry is shared by two
-stripes.
+right. Inside a stripe the rows run top to bottom, each from left to right.
+Every stripe starts and ends on a tile column, so no output beat or
+destination entry is shared by two stripes.
 
 The horizontal step h = HSTEP / 65536 and the vertical step v = VSTEP / 65536
 give the source position of output pixel (x, y) as (x * h, y * v). A step of
@@ -209,7 +213,9 @@ pixels. The line buffers hold column CS at address 0.
 The source rows fetched for every stripe are 0 to RL, where
 RL = min(OUT_HEIGHT - 1, SRC_HEIGHT - 1) when v = 1.0, and otherwise
 RL = clamp(floor((OUT_HEIGHT - 1) * VSTEP / 65536) + VTAPS - 1 - (VTAPS - 1) / 2,
-0, SRC_HEIGHT - 1).
+0, SRC_HEIGHT - 1). Each stripe fetches source rows 0 to RL once, top to
+bottom, each row's beats in address order, and with CTRL.BLEND its
+destination rows in the same way.
 
 A stripe is never wider than the output, so STRIPE_WIDTH may exceed
 OUT_WIDTH. Because the span of a scaled stripe is at most
@@ -237,7 +243,8 @@ phase::
     vout = clamp((sum(c_i * p_i) + 16) >> 5, 0, 4095)
 
 With v = 1.0 only row clamp(y) is read and vout = 4 * p. Alpha is taken from
-the centre tap, i = (VTAPS - 1) / 2. The shift is arithmetic.
+the centre tap, i = (VTAPS - 1) / 2. Every >> in section 3 is an arithmetic
+shift.
 
 Source row r is stored in line buffer r mod (VTAPS + 1), counting rows without
 a break across stripes. A row is written only when no output row still needs
@@ -331,7 +338,8 @@ cycle. In a scaled pass every fetched pixel, the overlap included, passes the
 single-port line buffers at one per cycle, so distinct source pixels arrive at
 253/256 of the clock (988 Mpixel/s in high mode). A pass that scales down
 vertically while it scales up horizontally writes one buffer per output row
-while it reads the others, and runs at about 0.66 output pixels per cycle.
+while it reads the others, and runs at about 0.66 output pixels per cycle
+(h = 2/3, v = 2.0, 160-pixel stripes).
 The full rate holds with a read latency up to 150 ns: the destination FIFO
 holds 256 ns of pixels at 1.0 Gpixel/s.
 
