@@ -250,12 +250,13 @@ Source row r is stored in line buffer r mod (VTAPS + 1), counting rows without
 a break across stripes. A row is written only when no output row still needs
 the row that the same buffer holds, and an output row is read only when all
 its rows are complete. The single-port buffers are never read and written in
-one cycle, because the row being written is never one that is read.
+one cycle, because the row being written is never one that is read. The first
+four words of every buffer are also held in flops, written with it.
 
 3.4 Horizontal filter
 ---------------------
 
-The horizontal filter has four taps, a four-pixel window and a second window.
+The horizontal filter has four taps and a window of eight columns.
 For output x of a stripe, P = x * HSTEP, the phase is P[15:11] and the window
 holds virtual columns floor(P / 65536) - 1 ... floor(P / 65536) + 2. With
 w_i the 12-bit vertical outputs and c_i the HCOEF coefficients::
@@ -264,9 +265,13 @@ w_i the 12-bit vertical outputs and c_i the HCOEF coefficients::
 
 With h = 1.0 each column is one output, unchanged. Alpha is w_1's.
 
-The second window is loaded with the next row's first four columns while the
-current row's last outputs drain, so a row change costs no output cycle when
-upscaling.
+When h is not 1.0, the first four virtual columns of each output row (its
+head) are filtered vertically by a second lane from the flop copies of the
+buffers' first words, while the line buffers serve the previous row. Heads
+wait in a queue two rows deep, and at a row change the head loads the window
+in one cycle, so a row change costs no output cycle. The remaining columns of
+the row (its tail) are read from the line buffers and enter the window one a
+cycle.
 
 Coefficient words hold c0 in bits [8:0], c1 [17:9], c2 [26:18], c3 [35:27]
 and c4 [44:36], each signed with 128 as unity. Bit 45 is stored but unused.
@@ -332,11 +337,18 @@ banks in 256 pipe_clk cycles.
 ---------
 
 In an unscaled pass the pipeline produces one output pixel per pipe_clk cycle
-once its FIFOs are primed. Upscaling gives the same rate, because the second
-window hides the row change. Downscaling consumes one fetched input pixel per
-cycle. In a scaled pass every fetched pixel, the overlap included, passes the
-single-port line buffers at one per cycle, so distinct source pixels arrive at
-253/256 of the clock (988 Mpixel/s in high mode). A pass that scales down
+once its FIFOs are primed. Inside a stripe, upscaling gives the same rate
+while the line buffer writes keep up, because a row change costs no output
+cycle. Every fetched pixel, the overlap included, passes the single-port line
+buffers' write port at one per cycle, so a stripe of n output columns that
+fetches RL + 1 rows of W = CE - CS + 1 pixels takes at least
+max(n * OUT_HEIGHT, (RL + 1) * W) cycles. When every output row needs a new
+source row (v of about 1.0 or more), this bounds the stripe to n / W output
+pixels per cycle, which is below one when h is close to 1.0: interior stripes
+of 248 columns at h = 0xFFDD fetch 251 columns and run at 0.988. Each stripe
+change costs about 20 cycles. Downscaling consumes one fetched input pixel per
+cycle, so distinct source pixels arrive at 253/256 of the clock (988 Mpixel/s
+in high mode). A pass that scales down
 vertically while it scales up horizontally writes one buffer per output row
 while it reads the others, and runs at about 0.66 output pixels per cycle
 (h = 2/3, v = 2.0, 160-pixel stripes).

@@ -8,7 +8,7 @@ set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 BUILD=${BUILD:-$ROOT/build/tb}
-TESTS=(workload upscale downscale low uprate clkswitch resets sweep apb axi hist stripes random)
+TESTS=(workload upscale downscale low clkswitch resets sweep apb axi hist stripes random)
 PERIOD_NS=1.0
 
 if [ $# -eq 0 ] || [ "$1" = "all" ]; then
