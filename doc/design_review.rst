@@ -48,15 +48,26 @@ the pipe side's table busy level are each caught.
      - At 2x upscale each row change costs three cycles, 993.8 pixels per
        1000 cycles.
      - serious
-     - Second four-column window in u_hscale, loaded while the row drains.
-     - ``upscale``, goal bench_upscale_pixels_per_kcycle >= 996
+     - A head lane in u_vscale filters each row's first four columns from
+       flop copies of the line buffers' first words, and u_hscale loads
+       them from a head queue in one cycle at the row change. The first
+       fix, a second window loaded while the row drains, still stalled
+       every row whose tail left fewer than four free cycles, that is
+       n - floor((n - 1) * h) < 4 (0.992 at stripe 248 and h = 0xFFDD,
+       0.800 at stripe 8 and h = 0xFFFF).
+     - ``upscale``, goal bench_upscale_pixels_per_kcycle >= 996, and four
+       upscaling passes held to 996 (stripes 248, 64 and 8, high and low
+       mode), which gave 992.1 to 800.0 before the head lane
    * - DR-3
      - The three overlap columns of every scaled stripe row pass the
        single-port line buffers, so distinct source pixels arrive at 253/256.
      - serious
      - None within the macro set; the specification states the rate, and
-       fetched pixels still run at one per cycle.
-     - ``downscale``, goal bench_downscale_input_per_kcycle >= 996
+       fetched pixels still run at one per cycle. The same write port bounds
+       an upscaling stripe to n / W when every output row needs a new
+       source row (section 4).
+     - ``downscale``, goal bench_downscale_input_per_kcycle >= 996;
+       ``upscale``, three write-bound passes against the stated bound
    * - DR-4
      - Emitting whole 8 x 8 tiles from raster pixels needs seven rows of
        storage.
@@ -440,6 +451,19 @@ it has since been fixed.
        (+6.7 ps); nothing in the flow would show a TT-only miss before the
        sign-off does.
      - run R11 (runs/R11_closure.rst, section 4)
+   * - An upscaling pass with h close to 1.0 and v of about 1.0 or more
+       runs below 996 output pixels per 1000 cycles: every output row needs
+       a new source row of W = CE - CS + 1 pixels, written at one a cycle,
+       so a stripe of n outputs runs at n / W (0.988 for interior stripes of
+       248 at h = 0xFFDD). Each stripe change also costs about 20 cycles
+       (0.937 at stripe 8 with 32 rows).
+     - serious
+     - Stands, stated in the specification, section 3.8, and listed as a
+       miss in the README. The head copies already hold each row's first
+       four words, so the mend is to write those words into the copies in
+       one cycle and only the rest into the macro, and to compute the next
+       stripe's geometry while the current one runs; neither is built.
+     - ``upscale`` (write-bound passes, against the stated bound)
    * - The run-time library copies of flow/liberty_icg.tcl are written into
        the build's objects folder by each session that reads them; two
        sessions started at the same moment on the same folder can collide

@@ -423,6 +423,7 @@ estimate_parasitics -placement
 # leaf_slew at SS on the placement estimate is sized up one step a round;
 # the margin covers the routed wires' extra load.
 set leaf_slew  50.0
+set ::leaf_splits 0
 set buf_sizes  {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
 
 # A net whose driver is already a BUFx16f or larger is split in two by the
@@ -450,8 +451,12 @@ proc split_leaf {driver net} {
     }
     set dbu [$block getDefUnits]
     regsub -all {[^A-Za-z0-9]+} [$net getName] _ name
-    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$name]
-    set half   [odb::dbNet_create $block clknet_split_$name]
+
+    # A net split before can need a second split in a later round, so the
+    # new names carry a count
+    incr ::leaf_splits
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_${name}_$::leaf_splits]
+    set half   [odb::dbNet_create $block clknet_split_${name}_$::leaf_splits]
     $half setSigType CLOCK
     $buffer setLocation [expr {round($sum_x / [llength $moved] / 0.054) * round(0.054 * $dbu)}] \
                         [expr {round($sum_y / [llength $moved] / 0.27) * round(0.27 * $dbu)}]

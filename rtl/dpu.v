@@ -409,8 +409,11 @@ module dpu #(
 
     wire         lb_row_free;
     wire         lb_wr_en;
+    wire         lb_wr_word;
     wire [7:0]   lb_wr_addr;
     wire [31:0]  lb_wr_data;
+    wire [3:0]   lb_head_mask;
+    wire [127:0] lb_head_data;
     wire         lb_wr_last;
 
     unpack #(
@@ -434,8 +437,11 @@ module dpu #(
         .src_level        (src_rlevel),
         .lb_row_free      (lb_row_free),
         .lb_wr_en         (lb_wr_en),
+        .lb_wr_word       (lb_wr_word),
         .lb_wr_addr       (lb_wr_addr),
         .lb_wr_data       (lb_wr_data),
+        .lb_head_mask     (lb_head_mask),
+        .lb_head_data     (lb_head_data),
         .lb_wr_last       (lb_wr_last)
     );
 
@@ -468,8 +474,11 @@ module dpu #(
         .cfg_stripe_width (cfg_stripe_width),
         .lb_row_free      (lb_row_free),
         .lb_wr_en         (lb_wr_en),
+        .lb_wr_word       (lb_wr_word),
         .lb_wr_addr       (lb_wr_addr),
         .lb_wr_data       (lb_wr_data),
+        .lb_head_mask     (lb_head_mask),
+        .lb_head_data     (lb_head_data),
         .lb_wr_last       (lb_wr_last),
         .vcoef_rd         (vcoef_rd),
         .vcoef_phase      (vcoef_phase),

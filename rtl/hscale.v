@@ -160,6 +160,8 @@ module hscale (
 
     reg         frame_on;
     reg         stripe_on;
+    reg         geometry_ready;
+    reg         last_stripe;
     reg  [9:0]  stripe_n;
     reg  [4:0]  first_phase;
     reg  [18:0] first_sum;
@@ -194,23 +196,32 @@ module hscale (
     wire [13:0] next_x0    = {1'b0, x0} + {4'b0, stripe_width};
     wire        headed     = !h_bypass;
     wire        row_change = issue && row_end && headed;
+
+    // The next stripe's geometry is computed while the current one runs,
+    // so that its first row follows the last row of the current one at once
+    wire        stripe_end   = issue && row_end && frame_row;
+    wire        stripe_begin = frame_on && geometry_ready && (!stripe_on || stripe_end);
+    wire [8:0]  tail_next    = last_column[8:0] - first_column[8:0] - 9'd3;
+
     wire        load       = headed && (head_level >= 4'd4)
-                             && ((row_change && !frame_row) || (load_pending && stripe_on));
+                             && ((row_change && (!frame_row || stripe_begin)) || (load_pending && stripe_on));
 
     // A row's tail ends with its last window, so no column of the next row
     // is taken before the row change
     assign pop       = (level != 5'd0) && (remaining < 4'd8) && (h_bypass || (tail_left != 9'd0));
     assign pix_issue = issue;
 
-    wire [4:0]  phase_next = (geometry_done && !stripe_on) ? first_position[15:11] :
-                             !issue                        ? phase :
-                             row_end                       ? first_phase :
-                                                             frac_sum[15:11];
+    wire [4:0]  phase_next = stripe_begin ? first_position[15:11] :
+                             !issue       ? phase :
+                             row_end      ? first_phase :
+                                            frac_sum[15:11];
 
     always @(posedge gclk) begin
         if (!rst_n || frame_abort) begin
             frame_on       <= 1'b0;
             stripe_on      <= 1'b0;
+            geometry_ready <= 1'b0;
+            last_stripe    <= 1'b0;
             geometry_start <= 1'b0;
             x0             <= 13'd0;
             stripe_n       <= 10'd0;
@@ -227,18 +238,11 @@ module hscale (
                 frame_on       <= 1'b1;
                 x0             <= 13'd0;
                 geometry_start <= 1'b1;
+                last_stripe    <= 1'b0;
             end
 
-            if (frame_on && geometry_done) begin
-                stripe_on   <= 1'b1;
-                stripe_n    <= stripe_count;
-                first_phase <= first_position[15:11];
-                first_sum   <= {3'b0, first_position[15:0]} + {1'b0, hstep};
-                phase       <= first_position[15:11];
-                frac_sum    <= {3'b0, first_position[15:0]} + {1'b0, hstep};
-                out_x       <= 10'd0;
-                out_y       <= 13'd0;
-            end
+            if (geometry_done)
+                geometry_ready <= 1'b1;
 
             if (issue) begin
                 if (row_end) begin
@@ -248,17 +252,31 @@ module hscale (
                     frac_sum <= first_sum;
                     if (frame_row) begin
                         stripe_on <= 1'b0;
-                        if (next_x0 < {1'b0, out_width}) begin
-                            x0             <= next_x0[12:0];
-                            geometry_start <= 1'b1;
-                        end else begin
+                        if (last_stripe)
                             frame_on <= 1'b0;
-                        end
                     end
                 end else begin
                     out_x    <= out_x + 10'd1;
                     phase    <= frac_sum[15:11];
                     frac_sum <= {3'b0, frac_sum[15:0]} + {1'b0, hstep};
+                end
+            end
+
+            if (stripe_begin) begin
+                stripe_on      <= 1'b1;
+                geometry_ready <= 1'b0;
+                stripe_n       <= stripe_count;
+                first_phase    <= first_position[15:11];
+                first_sum      <= {3'b0, first_position[15:0]} + {1'b0, hstep};
+                phase          <= first_position[15:11];
+                frac_sum       <= {3'b0, first_position[15:0]} + {1'b0, hstep};
+                out_x          <= 10'd0;
+                out_y          <= 13'd0;
+                if (next_x0 < {1'b0, out_width}) begin
+                    x0             <= next_x0[12:0];
+                    geometry_start <= 1'b1;
+                end else begin
+                    last_stripe <= 1'b1;
                 end
             end
         end
@@ -340,10 +358,10 @@ module hscale (
             head_level <= head_level + {3'd0, head_valid} - (load ? 4'd4 : 4'd0);
             head_taken <= load;
 
-            if (frame_on && geometry_done)
-                tail_columns <= last_column[8:0] - first_column[8:0] - 9'd3;
+            if (stripe_begin)
+                tail_columns <= tail_next;
             if (load)
-                tail_left <= tail_columns;
+                tail_left <= stripe_begin ? tail_next : tail_columns;
             else if (pop && headed)
                 tail_left <= tail_left - 9'd1;
 

@@ -24,8 +24,11 @@ module unpack #(
     input      [6:0]   src_level,
     input              lb_row_free,
     output reg         lb_wr_en,
+    output reg         lb_wr_word,
     output reg [7:0]   lb_wr_addr,
     output reg [31:0]  lb_wr_data,
+    output reg [3:0]   lb_head_mask,
+    output reg [127:0] lb_head_data,
     output reg         lb_wr_last
 );
 
@@ -77,6 +80,7 @@ module unpack #(
     reg         geometry_start;
     reg  [12:0] x0;
     wire        geometry_done;
+    wire [15:0] cfirst;
     wire [12:0] cs;
     wire [12:0] ce;
     wire [12:0] rl;
@@ -97,7 +101,7 @@ module unpack #(
         .stripe_width (stripe_width),
         .done         (geometry_done),
         .n            (),
-        .cfirst       (),
+        .cfirst       (cfirst),
         .clast        (),
         .cs           (cs),
         .ce           (ce),
@@ -109,18 +113,35 @@ module unpack #(
     // Stripe and row sequence
     // ------------------------------------------------------------------------
 
+    // The next stripe's geometry is computed while the current one is
+    // written, and its row start and length are kept for its rows
     reg        frame_on;
     reg        stripe_on;
-    reg        geometry_wait;
+    reg        geometry_ready;
+    reg        last_stripe;
+    reg [2:0]  stripe_pixel;
+    reg [8:0]  stripe_pixels;
     reg [13:0] rows_left;
     reg        in_row;
     reg        row_started;
     reg [2:0]  pixel;
     reg [7:0]  address;
     reg [8:0]  pixels_left;
+    reg [2:0]  macro_first;
 
     wire [13:0] next_x0    = {1'b0, x0} + {4'b0, stripe_width};
     wire [8:0]  row_pixels = ce[8:0] - cs[8:0] + 9'd1;
+
+    // When scaling, the vertical filter reads a row's first words from the
+    // head copies and the rest from the macro, starting at the tail's first
+    // address. The words before it are written to the copies only, several
+    // in one cycle, so a row takes fewer cycles than it has pixels.
+    wire        h_bypass   = (hstep == 18'h10000);
+    wire [8:0]  last_word  = ce[8:0] - cs[8:0];
+    wire [2:0]  tail_first = cfirst[15] ? 3'd3 : 3'd4;
+    wire [2:0]  first_next = h_bypass                        ? 3'd0 :
+                             (last_word < {6'd0, tail_first}) ? last_word[2:0] :
+                                                                tail_first;
 
     // Beat buffer: one beat held, the next one popped as the last pixel leaves
     reg  [255:0] held_beat;
@@ -130,11 +151,21 @@ module unpack #(
     wire         have_beat = held_valid || in_flight;
     wire [255:0] beat      = held_valid ? held_beat : src_data;
 
+    // Pixels taken this cycle: every copy-only word up to the first macro
+    // word, within the beat, or else one
+    wire [3:0] beat_room  = 4'd8 - {1'b0, pixel};
+    wire [3:0] head_run   = (address < {5'd0, macro_first}) ? {1'b0, macro_first} - address[3:0] + 4'd1 : 4'd1;
+    wire [3:0] beat_run   = (head_run < beat_room) ? head_run : beat_room;
+    wire [3:0] count      = (pixels_left < {5'd0, beat_run}) ? pixels_left[3:0] : beat_run;
+    wire [8:0] last_taken = {1'b0, address} + {5'd0, count} - 9'd1;
+
+    wire stripe_begin = frame_on && geometry_ready && (!stripe_on || (rows_left == 14'd0));
+
     wire row_start = stripe_on && !in_row && !row_started && (rows_left != 14'd0)
                      && lb_row_free && have_beat;
     wire emit      = (in_row && have_beat) || row_start;
-    wire row_end   = emit && (pixels_left == 9'd1);
-    wire beat_done = emit && ((pixel == 3'd7) || (pixels_left == 9'd1));
+    wire row_end   = emit && (pixels_left == {5'd0, count});
+    wire beat_done = emit && (({1'b0, pixel} + count == 4'd8) || row_end);
 
     assign src_pop = frame_on && (src_level != 7'd0) && (!have_beat || beat_done);
 
@@ -142,15 +173,19 @@ module unpack #(
         if (!rst_n || frame_abort) begin
             frame_on       <= 1'b0;
             stripe_on      <= 1'b0;
-            geometry_wait  <= 1'b0;
+            geometry_ready <= 1'b0;
+            last_stripe    <= 1'b0;
             geometry_start <= 1'b0;
             x0             <= 13'd0;
+            stripe_pixel   <= 3'd0;
+            stripe_pixels  <= 9'd0;
             rows_left      <= 14'd0;
             in_row         <= 1'b0;
             row_started    <= 1'b0;
             pixel          <= 3'd0;
             address        <= 8'd0;
             pixels_left    <= 9'd0;
+            macro_first    <= 3'd0;
         end else begin
             geometry_start <= 1'b0;
             row_started    <= row_start;
@@ -159,17 +194,11 @@ module unpack #(
                 frame_on       <= 1'b1;
                 x0             <= 13'd0;
                 geometry_start <= 1'b1;
-                geometry_wait  <= 1'b1;
+                last_stripe    <= 1'b0;
             end
 
-            if (geometry_wait && geometry_done) begin
-                geometry_wait <= 1'b0;
-                stripe_on     <= 1'b1;
-                rows_left     <= {1'b0, rl} + 14'd1;
-                pixel         <= cs[2:0];
-                address       <= 8'd0;
-                pixels_left   <= row_pixels;
-            end
+            if (geometry_done)
+                geometry_ready <= 1'b1;
 
             if (row_start)
                 in_row <= 1'b1;
@@ -178,26 +207,37 @@ module unpack #(
                 if (row_end) begin
                     in_row      <= 1'b0;
                     rows_left   <= rows_left - 14'd1;
-                    pixel       <= cs[2:0];
+                    pixel       <= stripe_pixel;
                     address     <= 8'd0;
-                    pixels_left <= row_pixels;
+                    pixels_left <= stripe_pixels;
                 end else begin
-                    pixel       <= pixel + 3'd1;
-                    address     <= address + 8'd1;
-                    pixels_left <= pixels_left - 9'd1;
+                    pixel       <= pixel + count[2:0];
+                    address     <= address + {4'd0, count};
+                    pixels_left <= pixels_left - {5'd0, count};
                 end
             end
 
             // Next stripe or end of frame
-            if (stripe_on && (rows_left == 14'd0)) begin
-                stripe_on <= 1'b0;
+            if (stripe_begin) begin
+                stripe_on      <= 1'b1;
+                geometry_ready <= 1'b0;
+                rows_left      <= {1'b0, rl} + 14'd1;
+                stripe_pixel   <= cs[2:0];
+                stripe_pixels  <= row_pixels;
+                pixel          <= cs[2:0];
+                address        <= 8'd0;
+                pixels_left    <= row_pixels;
+                macro_first    <= first_next;
                 if (next_x0 < {1'b0, out_width}) begin
                     x0             <= next_x0[12:0];
                     geometry_start <= 1'b1;
-                    geometry_wait  <= 1'b1;
                 end else begin
-                    frame_on <= 1'b0;
+                    last_stripe <= 1'b1;
                 end
+            end else if (stripe_on && (rows_left == 14'd0)) begin
+                stripe_on <= 1'b0;
+                if (last_stripe)
+                    frame_on <= 1'b0;
             end
         end
     end
@@ -227,18 +267,40 @@ module unpack #(
     // Line buffer write
     // ------------------------------------------------------------------------
 
+    // The last pixel taken goes to the macro once it reaches the tail's
+    // first word; words 0 to 3 also go to the head copies
+    wire [2:0] last_pixel = pixel + count[2:0] - 3'd1;
+    reg  [3:0]   head_mask;
+    reg  [2:0]   head_pixel;
+    reg  [127:0] head_data_next;
+    integer      w;
+
+    always @(*) begin
+        for (w = 0; w < 4; w = w + 1) begin
+            head_mask[w]               = ({1'b0, address} <= w[8:0]) && (last_taken >= w[8:0]);
+            head_pixel                 = pixel + w[2:0] - address[2:0];
+            head_data_next[32*w +: 32] = beat[head_pixel*32 +: 32];
+        end
+    end
+
     always @(posedge gclk) begin
         if (!rst_n || frame_abort) begin
-            lb_wr_en   <= 1'b0;
-            lb_wr_addr <= 8'd0;
-            lb_wr_data <= 32'd0;
-            lb_wr_last <= 1'b0;
+            lb_wr_en     <= 1'b0;
+            lb_wr_word   <= 1'b0;
+            lb_wr_addr   <= 8'd0;
+            lb_wr_data   <= 32'd0;
+            lb_head_mask <= 4'd0;
+            lb_head_data <= 128'd0;
+            lb_wr_last   <= 1'b0;
         end else begin
-            lb_wr_en   <= emit;
-            lb_wr_last <= row_end;
+            lb_wr_en     <= emit;
+            lb_wr_word   <= emit && (last_taken >= {6'd0, macro_first});
+            lb_head_mask <= emit ? head_mask : 4'd0;
+            lb_wr_last   <= row_end;
             if (emit) begin
-                lb_wr_addr <= address;
-                lb_wr_data <= beat[pixel*32 +: 32];
+                lb_wr_addr   <= last_taken[7:0];
+                lb_wr_data   <= beat[last_pixel*32 +: 32];
+                lb_head_data <= head_data_next;
             end
         end
     end

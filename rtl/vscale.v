@@ -21,8 +21,11 @@ module vscale #(
     input      [9:0]  cfg_stripe_width,
     output reg        lb_row_free,
     input             lb_wr_en,
+    input             lb_wr_word,
     input      [7:0]  lb_wr_addr,
     input      [31:0] lb_wr_data,
+    input      [3:0]  lb_head_mask,
+    input     [127:0] lb_head_data,
     input             lb_wr_last,
     output reg        vcoef_rd,
     output reg [4:0]  vcoef_phase,
@@ -92,7 +95,12 @@ module vscale #(
     // Stripe geometry
     // ------------------------------------------------------------------------
 
+    // The next stripe's geometry is computed while the current one is
+    // read, so that its first row is prepared as soon as the last row of
+    // the current stripe has been taken
     reg         geometry_start;
+    reg         geometry_ready;
+    reg         last_stripe;
     reg  [12:0] x0;
     wire        geometry_done;
     wire [9:0]  stripe_count;
@@ -225,6 +233,8 @@ module vscale #(
             pend_phase     <= 5'd0;
             pend_last      <= 1'b0;
             geometry_start <= 1'b0;
+            geometry_ready <= 1'b0;
+            last_stripe    <= 1'b0;
             x0             <= 13'd0;
             stripe_tail_slots <= 9'd0;
             stripe_tail_addr  <= 3'd0;
@@ -235,6 +245,8 @@ module vscale #(
         end else begin
             geometry_start <= 1'b0;
             vcoef_rd       <= 1'b0;
+            if (geometry_done)
+                geometry_ready <= 1'b1;
             case (prep_state)
                 PREP_IDLE: begin
                     if (frame_start) begin
@@ -242,12 +254,21 @@ module vscale #(
                         pend_row       <= {13*VTAPS{1'b0}};
                         pend_buf       <= {3*VTAPS{1'b0}};
                         geometry_start <= 1'b1;
+                        geometry_ready <= 1'b0;
+                        last_stripe    <= 1'b0;
                         prep_state     <= PREP_GEOM;
                     end
                 end
 
                 PREP_GEOM: begin
-                    if (geometry_done) begin
+                    if (geometry_ready) begin
+                        geometry_ready <= 1'b0;
+                        if (next_x0 < {1'b0, out_width}) begin
+                            x0             <= next_x0[12:0];
+                            geometry_start <= 1'b1;
+                        end else begin
+                            last_stripe <= 1'b1;
+                        end
                         stripe_tail_slots <= h_bypass ? stripe_count[8:0] : slot_span[8:0] - 9'd4;
                         stripe_tail_addr  <= h_bypass ? 3'd0 : tail_first;
                         stripe_tail_reads <= last_addr + 9'd1 - (h_bypass ? 9'd0 : {6'd0, tail_first});
@@ -294,11 +315,9 @@ module vscale #(
                         if (!pend_last) begin
                             prep_row   <= prep_row + 13'd1;
                             prep_state <= PREP_STEP;
-                        end else if (next_x0 < {1'b0, out_width}) begin
-                            x0             <= next_x0[12:0];
+                        end else if (!last_stripe) begin
                             pend_row       <= {13*VTAPS{1'b0}};
                             pend_buf       <= {VTAPS{base_next}};
-                            geometry_start <= 1'b1;
                             prep_state     <= PREP_GEOM;
                         end else begin
                             prep_state <= PREP_IDLE;
@@ -352,21 +371,23 @@ module vscale #(
     // Head copies
     // ------------------------------------------------------------------------
 
-    // The first four words of every line buffer are kept in flops as they
-    // are written, so that a row's first columns can be filtered while the
-    // single-port buffers serve the previous row
+    // The first four words of every line buffer are kept in flops, so that
+    // a row's first columns can be filtered while the single-port buffers
+    // serve the previous row. When scaling, the words before the tail's
+    // first address are written to the copies only.
     localparam COPY_BITS = $clog2(4 * BUFFERS);
 
     reg  [31:0] head_copy [0:4*BUFFERS-1];
-    wire [4:0]  copy_write = {write_buf, lb_wr_addr[1:0]};
     integer     h;
 
     always @(posedge gclk) begin
         if (!rst_n) begin
             for (h = 0; h < 4*BUFFERS; h = h + 1)
                 head_copy[h] <= 32'd0;
-        end else if (lb_wr_en && (lb_wr_addr[7:2] == 6'd0)) begin
-            head_copy[copy_write[COPY_BITS-1:0]] <= lb_wr_data;
+        end else begin
+            for (h = 0; h < 4; h = h + 1)
+                if (lb_head_mask[h])
+                    head_copy[4 * write_buf + h] <= lb_head_data[32*h +: 32];
         end
     end
 
@@ -612,7 +633,7 @@ module vscale #(
             localparam [2:0] INDEX = b;
 
             reg  used;
-            wire write = lb_wr_en && (write_buf == INDEX);
+            wire write = lb_wr_word && (write_buf == INDEX);
             wire read  = read_now && used;
 
             integer t;

@@ -16,6 +16,7 @@ module dpu_tb;
     localparam      VTAPS        = 3;
     localparam real SAMPLE       = 0.1;
     localparam real PLL_B_PERIOD = 5.0 / 3.0;
+    localparam int  STRIPE_REFILL = 12;
     localparam real FCLK_PERIOD  = 1.25;
     localparam real PCLK_PERIOD  = 10.0;
     localparam real SCAN_PERIOD  = 10.0;
@@ -265,8 +266,7 @@ module dpu_tb;
 
     // Frame geometry of the plan
     int          plan_fetched;
-    longint      plan_write_cycles;
-    int          plan_stripes;
+    longint      plan_refill;
     int          src_pixels  [0:PLAN_BEATS-1];
     longint      src_prefix  [0:PLAN_BEATS];
 
@@ -853,8 +853,7 @@ module dpu_tb;
         dst_beats    = 0;
         out_beats    = 0;
         plan_fetched      = 0;
-        plan_write_cycles = 0;
-        plan_stripes      = 0;
+        plan_refill       = 0;
         src_prefix[0] = 0;
         x0 = 0;
         while (x0 < out_width && stripe > 0) begin
@@ -869,10 +868,10 @@ module dpu_tb;
             cs = clamp(cfirst, 0, src_width - 1);
             ce = clamp(clast, 0, src_width - 1);
             plan_fetched = plan_fetched + (rl + 1) * (ce - cs + 1);
-            // Each fetched pixel passes the line buffers' write port once
-            plan_write_cycles = plan_write_cycles + (((rl + 1) * (ce - cs + 1) > n * out_height)
-                                                     ? (rl + 1) * (ce - cs + 1) : n * out_height);
-            plan_stripes = plan_stripes + 1;
+            // With the vertical filter in use, a stripe after the first waits
+            // for one of its source rows to be written
+            if (x0 > 0 && vstep != 32'h10000)
+                plan_refill = plan_refill + (ce - cs + 1) + STRIPE_REFILL;
             for (longint r = 0; r <= rl; r++) begin
                 for (longint j = cs >> 3; j <= ce >> 3; j++) begin
                     if (src_beats < PLAN_BEATS) begin
@@ -1624,9 +1623,8 @@ module dpu_tb;
     // Upscaling rate at the widest and the narrowest stripes, with the
     // vertical filter bypassed and in use. Read data returns 20 ns after
     // each AR and write responses 10 ns after the last beat, every channel
-    // always ready; every HCOEF and VCOEF phase holds a written word. A row
-    // change costs no output cycle, so a stripe whose line buffer writes
-    // keep up runs at 996 or more.
+    // always ready; every HCOEF and VCOEF phase holds a written word. Neither
+    // a row change nor, with v = 1.0, a stripe change costs an output cycle.
     task automatic uprate_frame(string what, int width, int height, int src_width, int src_height,
                                 int stripe, int hstep, int vstep, real period);
         real rate;
@@ -1638,19 +1636,17 @@ module dpu_tb;
             fail($sformatf("%s: %0.1f output pixels per 1000 cycles, below 996", what, rate));
     endtask
 
-    // Where every output row needs a new source row, the write port bounds
-    // the stripe to n / (CE - CS + 1) outputs a cycle, and each stripe
-    // change adds at most STRIPE_CHANGE cycles (specification, section 3.8)
-    localparam int STRIPE_CHANGE = 25;
-
-    task automatic bound_frame(string what, int width, int height, int src_width, int src_height,
-                               int stripe, int hstep, int vstep);
+    // With the vertical filter in use, each stripe change waits for one
+    // source row of W = CE - CS + 1 pixels to be written, up to W +
+    // STRIPE_REFILL cycles (specification, section 3.8)
+    task automatic refill_frame(string what, int width, int height, int src_width, int src_height,
+                                int stripe, int hstep, int vstep, real period);
         real rate;
         real bound;
         predicted_frame_setup(width, height, src_width, src_height, stripe, 0, 5'h0, 8'hFF, hstep, vstep);
         predicted_frame(what);
-        rate  = output_rate(period_a);
-        bound = 1000.0 * width * height / (plan_write_cycles + (plan_stripes - 1) * STRIPE_CHANGE);
+        rate  = output_rate(period);
+        bound = 1000.0 * width * height / (width * height + plan_refill);
         $display("- %s: %0.1f output pixels per 1000 cycles, stated bound %0.1f", what, rate, bound);
         if (rate < bound - 1.0)
             fail($sformatf("%s: %0.1f output pixels per 1000 cycles, below the stated %0.1f", what, rate, bound));
@@ -1661,15 +1657,20 @@ module dpu_tb;
         traffic(20, 100);
         u_memory.b_delay_ps = 10000;
         uprate_frame("h 0xFFDD, v 1.0, stripe 248", 248, 64, 249, 66, 248, 32'h0FFDD, 32'h10000, period_a);
-        uprate_frame("h 0xFFFF, v 0xFFFF, stripe 248", 248, 32, 249, 34, 248, 32'h0FFFF, 32'h0FFFF, period_a);
-        uprate_frame("h 0xFFFF, v 0x4000, stripe 8", 8, 512, 9, 130, 8, 32'h0FFFF, 32'h04000, period_a);
-        uprate_frame("h 0xC000, v 0x8000, stripe 64", 64, 128, 49, 66, 64, 32'h0C000, 32'h08000, period_a);
-        bound_frame("h 0xFFFF, v 1.0, stripe 8", 248, 32, 249, 34, 8, 32'h0FFFF, 32'h10000);
-        bound_frame("h 0xFFDD, v 1.0, stripe 248", 496, 32, 497, 34, 248, 32'h0FFDD, 32'h10000);
-        bound_frame("h 0xC000, v 0x4000, stripe 8", 128, 32, 97, 10, 8, 32'h0C000, 32'h04000);
+        uprate_frame("h 0xFFDD, v 1.0, stripes 248 of a 496 frame", 496, 32, 497, 34, 248, 32'h0FFDD, 32'h10000,
+                     period_a);
+        uprate_frame("h 0xFFFF, v 1.0, stripe 8", 248, 64, 249, 66, 8, 32'h0FFFF, 32'h10000, period_a);
+        uprate_frame("h 0xFFFF, v 0xFFFF, stripe 248", 248, 64, 249, 66, 248, 32'h0FFFF, 32'h0FFFF, period_a);
+        uprate_frame("h 0xFFFF, v 0x4000, stripe 8 of an 8 frame", 8, 512, 9, 130, 8, 32'h0FFFF, 32'h04000,
+                     period_a);
+        refill_frame("h 0xFFFF, v 0x4000, stripe 64", 248, 64, 249, 18, 64, 32'h0FFFF, 32'h04000, period_a);
+        refill_frame("h 0xF000, v 0x4000, stripe 8", 248, 64, 233, 18, 8, 32'h0F000, 32'h04000, period_a);
+        refill_frame("h 0xFFFF, v 0xC000, stripe 8", 248, 64, 249, 50, 8, 32'h0FFFF, 32'h0C000, period_a);
         write_ok(REG_CLKSEL, 32'h1);
         wait_clock_status(ST_CLK_B, "low mode");
-        uprate_frame("low mode, h 0xFFFF, v 0xC000, stripe 8", 8, 256, 9, 194, 8, 32'h0FFFF, 32'h0C000,
+        uprate_frame("low mode, h 0xFFFF, v 1.0, stripe 8", 248, 64, 249, 66, 8, 32'h0FFFF, 32'h10000,
+                     PLL_B_PERIOD);
+        refill_frame("low mode, h 0xFFFF, v 0xC000, stripe 8", 248, 64, 249, 50, 8, 32'h0FFFF, 32'h0C000,
                      PLL_B_PERIOD);
         write_ok(REG_CLKSEL, 32'h0);
         wait_clock_status(ST_CLK_A, "high mode");
