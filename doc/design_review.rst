@@ -63,9 +63,9 @@ the pipe side's table busy level are each caught.
        single-port line buffers, so distinct source pixels arrive at 253/256.
      - serious
      - None within the macro set; the specification states the rate, and
-       fetched pixels still run at one per cycle. The same write port bounds
-       an upscaling stripe to n / W when every output row needs a new
-       source row (section 4).
+       fetched pixels still run at one per cycle. When scaling, a row's
+       words before the tail's first address now go to the head copies
+       together, so a row takes W - 3 or W - 4 write cycles.
      - ``downscale``, goal bench_downscale_input_per_kcycle >= 996;
        ``upscale``, three write-bound passes against the stated bound
    * - DR-4
@@ -158,7 +158,8 @@ the pipe side's table busy level are each caught.
      - Vertical down with horizontal up runs at about 0.66 of a pixel per
        cycle.
      - minor
-     - Stated in the specification.
+     - Stated in the specification; about 0.68 since a row's first words
+       are written to the head copies together.
      - ``low`` (case mixed, rate printed and checked)
    * - DR-16
      - The destination FIFO holds only 256 ns of pixels.
@@ -451,19 +452,22 @@ it has since been fixed.
        (+6.7 ps); nothing in the flow would show a TT-only miss before the
        sign-off does.
      - run R11 (runs/R11_closure.rst, section 4)
-   * - An upscaling pass with h close to 1.0 and v of about 1.0 or more
-       runs below 996 output pixels per 1000 cycles: every output row needs
-       a new source row of W = CE - CS + 1 pixels, written at one a cycle,
-       so a stripe of n outputs runs at n / W (0.988 for interior stripes of
-       248 at h = 0xFFDD). Each stripe change also costs about 20 cycles
-       (0.937 at stripe 8 with 32 rows).
-     - serious
-     - Stands, stated in the specification, section 3.8, and listed as a
-       miss in the README. The head copies already hold each row's first
-       four words, so the mend is to write those words into the copies in
-       one cycle and only the rest into the macro, and to compute the next
-       stripe's geometry while the current one runs; neither is built.
-     - ``upscale`` (write-bound passes, against the stated bound)
+   * - With the vertical filter in use, a stripe change waits for one
+       source row to be written once the last row of the previous stripe
+       has been read, up to W + 12 cycles, so a short frame with narrow
+       stripes runs below 996 output pixels per 1000 cycles (979.9 at
+       STRIPE_WIDTH 8, h 0xFFFF, v 0xC000 and 64 rows; 989.7 at 64 wide and
+       v 0x4000).
+     - moderate
+     - Stands, within the macro set: at VTAPS = 3 the last output row of a
+       stripe holds three of the four line buffers, and the first row of the
+       next needs two source rows. The specification, section 3.8, states
+       the cost, and the README lists the miss. The same write port bounded
+       every scaled row to n / W until a row's first words went to the head
+       copies together (commit ba7eef2); the stripe geometry, which cost
+       about 17 cycles a stripe change, is now computed ahead.
+     - ``upscale`` (passes with the vertical filter in use, against the
+       stated bound)
    * - The run-time library copies of flow/liberty_icg.tcl are written into
        the build's objects folder by each session that reads them; two
        sessions started at the same moment on the same folder can collide

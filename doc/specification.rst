@@ -337,22 +337,22 @@ banks in 256 pipe_clk cycles.
 ---------
 
 In an unscaled pass the pipeline produces one output pixel per pipe_clk cycle
-once its FIFOs are primed. Inside a stripe, upscaling gives the same rate
-while the line buffer writes keep up, because a row change costs no output
-cycle. Every fetched pixel, the overlap included, passes the single-port line
-buffers' write port at one per cycle, so a stripe of n output columns that
-fetches RL + 1 rows of W = CE - CS + 1 pixels takes at least
-max(n * OUT_HEIGHT, (RL + 1) * W) cycles. When every output row needs a new
-source row (v of about 1.0 or more), this bounds the stripe to n / W output
-pixels per cycle, which is below one when h is close to 1.0: interior stripes
-of 248 columns at h = 0xFFDD fetch 251 columns and run at 0.988. Each stripe
-change costs about 20 cycles. Downscaling consumes one fetched input pixel per
-cycle, so distinct source pixels arrive at 253/256 of the clock (988 Mpixel/s
-in high mode). A pass that scales down
-vertically while it scales up horizontally writes one buffer per output row
-while it reads the others, and runs at about 0.66 output pixels per cycle
-(h = 2/3, v = 2.0, 160-pixel stripes).
-The full rate holds with a read latency up to 150 ns: the destination FIFO
+once its FIFOs are primed. Upscaling gives the same rate: a row change costs no
+output cycle (section 3.4), and when h is not 1.0 a source row's words before
+the tail's first address are written to the head copies in one cycle, so a
+row of W = CE - CS + 1 pixels passes the line buffers' write port in W - 3 or
+W - 4 cycles, one more when those words span two source beats. Each unit
+computes the next stripe's geometry while the current stripe runs, so with
+v = 1.0 a stripe change costs no output cycle either. With the vertical
+filter in use, the last output row of a stripe holds three of the four line
+buffers and the first row of the next stripe needs two source rows, so a
+stripe change waits for one source row to be written after the last row has
+been read: up to W + 12 cycles, which at 64 output rows gives 0.98 at
+STRIPE_WIDTH = 8 and 0.99 at 64. Downscaling consumes fetched input pixels at
+one per cycle, apart from the words that go to the head copies together. A
+pass that scales down vertically while it scales up horizontally writes one
+buffer per output row while it reads the others, and runs at about 0.68
+output pixels per cycle (h = 2/3, v = 2.0, 160-pixel stripes). The full rate holds with a read latency up to 150 ns: the destination FIFO
 holds 256 ns of pixels at 1.0 Gpixel/s.
 
 3.9 Undefined cases

@@ -1696,9 +1696,9 @@ module dpu_tb;
         run_case("mixed", 1'b1, 5'h0);
         rate = output_rate(PLL_B_PERIOD);
         $display("FIGURE mixed_pixels_per_kcycle %0.1f", rate);
-        // The stated rate is about 0.66 pixels per cycle, and 0.655 rounds to it
-        if (rate < 655.0)
-            fail($sformatf("mixed scaling runs at %0.1f pixels per 1000 cycles, below the stated 0.66 per cycle", rate));
+        // The stated rate is about 0.68 pixels per cycle, and 0.675 rounds to it
+        if (rate < 675.0)
+            fail($sformatf("mixed scaling runs at %0.1f pixels per 1000 cycles, below the stated 0.68 per cycle", rate));
         read_expect(REG_CLKSEL, 32'h1, "CLKSEL after a low-mode frame");
     endtask
 
