@@ -189,8 +189,9 @@ module hscale (
     reg         load_pending;
 
     wire [3:0]  need       = h_bypass ? 4'd1 : 4'd4;
-    wire        row_end    = (out_x == stripe_n - 10'd1);
-    wire        frame_row  = (out_y == out_height - 13'd1);
+    // Last output of the row and last row of the stripe, registered ahead
+    reg         row_end;
+    reg         frame_row;
     wire        issue      = stripe_on && window_ready && out_room && dst_room;
     wire [3:0]  remaining  = held - {1'b0, shift};
     wire [13:0] next_x0    = {1'b0, x0} + {4'b0, stripe_width};
@@ -229,6 +230,8 @@ module hscale (
             first_sum      <= 19'd0;
             out_x          <= 10'd0;
             out_y          <= 13'd0;
+            row_end        <= 1'b0;
+            frame_row      <= 1'b0;
             phase          <= 5'd0;
             frac_sum       <= 19'd0;
         end else begin
@@ -245,7 +248,9 @@ module hscale (
                 geometry_ready <= 1'b1;
 
             if (issue) begin
+                row_end <= row_end ? (stripe_n == 10'd1) : (out_x + 10'd2 == stripe_n);
                 if (row_end) begin
+                    frame_row <= (out_y + 13'd2 == out_height);
                     out_x    <= 10'd0;
                     out_y    <= out_y + 13'd1;
                     phase    <= first_phase;
@@ -272,6 +277,8 @@ module hscale (
                 frac_sum       <= {3'b0, first_position[15:0]} + {1'b0, hstep};
                 out_x          <= 10'd0;
                 out_y          <= 13'd0;
+                row_end        <= (stripe_count == 10'd1);
+                frame_row      <= (out_height == 13'd1);
                 if (next_x0 < {1'b0, out_width}) begin
                     x0             <= next_x0[12:0];
                     geometry_start <= 1'b1;

@@ -151,12 +151,14 @@ module unpack #(
     wire         have_beat = held_valid || in_flight;
     wire [255:0] beat      = held_valid ? held_beat : src_data;
 
-    // Pixels taken this cycle: every copy-only word up to the first macro
-    // word, within the beat, or else one
-    wire [3:0] beat_room  = 4'd8 - {1'b0, pixel};
-    wire [3:0] head_run   = (address < {5'd0, macro_first}) ? {1'b0, macro_first} - address[3:0] + 4'd1 : 4'd1;
-    wire [3:0] beat_run   = (head_run < beat_room) ? head_run : beat_room;
-    wire [3:0] count      = (pixels_left < {5'd0, beat_run}) ? pixels_left[3:0] : beat_run;
+    // Pixels taken in a cycle: every copy-only word up to the first macro
+    // word, within the beat, or else one. The count and whether it ends
+    // the beat or the row are registered from the next state, because the
+    // source FIFO's pop follows from them in the same cycle.
+    reg  [3:0] count;
+    reg        count_ends_beat;
+    reg        count_ends_row;
+
     wire [8:0] last_taken = {1'b0, address} + {5'd0, count} - 9'd1;
 
     wire stripe_begin = frame_on && geometry_ready && (!stripe_on || (rows_left == 14'd0));
@@ -164,28 +166,51 @@ module unpack #(
     wire row_start = stripe_on && !in_row && !row_started && (rows_left != 14'd0)
                      && lb_row_free && have_beat;
     wire emit      = (in_row && have_beat) || row_start;
-    wire row_end   = emit && (pixels_left == {5'd0, count});
-    wire beat_done = emit && (({1'b0, pixel} + count == 4'd8) || row_end);
+    wire row_end   = emit && count_ends_row;
+    wire beat_done = emit && (count_ends_beat || count_ends_row);
+
+    wire [2:0] pixel_next       = stripe_begin ? cs[2:0] :
+                                  !emit        ? pixel :
+                                  row_end      ? stripe_pixel :
+                                                 pixel + count[2:0];
+    wire [7:0] address_next     = stripe_begin ? 8'd0 :
+                                  !emit        ? address :
+                                  row_end      ? 8'd0 :
+                                                 address + {4'd0, count};
+    wire [8:0] pixels_left_next = stripe_begin ? row_pixels :
+                                  !emit        ? pixels_left :
+                                  row_end      ? stripe_pixels :
+                                                 pixels_left - {5'd0, count};
+    wire [2:0] macro_first_next = stripe_begin ? first_next : macro_first;
+
+    wire [3:0] beat_room  = 4'd8 - {1'b0, pixel_next};
+    wire [3:0] head_run   = (address_next < {5'd0, macro_first_next})
+                          ? {1'b0, macro_first_next} - address_next[3:0] + 4'd1 : 4'd1;
+    wire [3:0] beat_run   = (head_run < beat_room) ? head_run : beat_room;
+    wire [3:0] count_next = (pixels_left_next < {5'd0, beat_run}) ? pixels_left_next[3:0] : beat_run;
 
     assign src_pop = frame_on && (src_level != 7'd0) && (!have_beat || beat_done);
 
     always @(posedge gclk) begin
         if (!rst_n || frame_abort) begin
-            frame_on       <= 1'b0;
-            stripe_on      <= 1'b0;
-            geometry_ready <= 1'b0;
-            last_stripe    <= 1'b0;
-            geometry_start <= 1'b0;
-            x0             <= 13'd0;
-            stripe_pixel   <= 3'd0;
-            stripe_pixels  <= 9'd0;
-            rows_left      <= 14'd0;
-            in_row         <= 1'b0;
-            row_started    <= 1'b0;
-            pixel          <= 3'd0;
-            address        <= 8'd0;
-            pixels_left    <= 9'd0;
-            macro_first    <= 3'd0;
+            frame_on        <= 1'b0;
+            stripe_on       <= 1'b0;
+            geometry_ready  <= 1'b0;
+            last_stripe     <= 1'b0;
+            geometry_start  <= 1'b0;
+            x0              <= 13'd0;
+            stripe_pixel    <= 3'd0;
+            stripe_pixels   <= 9'd0;
+            rows_left       <= 14'd0;
+            in_row          <= 1'b0;
+            row_started     <= 1'b0;
+            pixel           <= 3'd0;
+            address         <= 8'd0;
+            pixels_left     <= 9'd0;
+            macro_first     <= 3'd0;
+            count           <= 4'd0;
+            count_ends_beat <= 1'b0;
+            count_ends_row  <= 1'b0;
         end else begin
             geometry_start <= 1'b0;
             row_started    <= row_start;
@@ -203,19 +228,18 @@ module unpack #(
             if (row_start)
                 in_row <= 1'b1;
 
-            if (emit) begin
-                if (row_end) begin
-                    in_row      <= 1'b0;
-                    rows_left   <= rows_left - 14'd1;
-                    pixel       <= stripe_pixel;
-                    address     <= 8'd0;
-                    pixels_left <= stripe_pixels;
-                end else begin
-                    pixel       <= pixel + count[2:0];
-                    address     <= address + {4'd0, count};
-                    pixels_left <= pixels_left - {5'd0, count};
-                end
+            if (row_end) begin
+                in_row    <= 1'b0;
+                rows_left <= rows_left - 14'd1;
             end
+
+            pixel           <= pixel_next;
+            address         <= address_next;
+            pixels_left     <= pixels_left_next;
+            macro_first     <= macro_first_next;
+            count           <= count_next;
+            count_ends_beat <= ({1'b0, pixel_next} + count_next == 4'd8);
+            count_ends_row  <= (pixels_left_next == {5'd0, count_next});
 
             // Next stripe or end of frame
             if (stripe_begin) begin
@@ -224,10 +248,6 @@ module unpack #(
                 rows_left      <= {1'b0, rl} + 14'd1;
                 stripe_pixel   <= cs[2:0];
                 stripe_pixels  <= row_pixels;
-                pixel          <= cs[2:0];
-                address        <= 8'd0;
-                pixels_left    <= row_pixels;
-                macro_first    <= first_next;
                 if (next_x0 < {1'b0, out_width}) begin
                     x0             <= next_x0[12:0];
                     geometry_start <= 1'b1;

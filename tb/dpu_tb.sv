@@ -1674,6 +1674,15 @@ module dpu_tb;
                      PLL_B_PERIOD);
         write_ok(REG_CLKSEL, 32'h0);
         wait_clock_status(ST_CLK_A, "high mode");
+
+        // Table accesses after a scaled frame reach the phase they address
+        for (int phase = 0; phase < 32; phase++) begin
+            write_ok(TBL_HCOEF + phase * 8, (32'd128 << 9) + phase);
+            write_ok(TBL_HCOEF + phase * 8 + 4, 32'h0);
+        end
+        for (int phase = 0; phase < 32; phase++)
+            read_expect(TBL_HCOEF + phase * 8, (32'd128 << 9) + phase, "HCOEF after a scaled frame");
+        nearest_tables();
     endtask
 
     task automatic wait_clock_status(logic [4:0] expected, string what);
