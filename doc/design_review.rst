@@ -360,6 +360,24 @@ it has since been fixed.
        sign-off did not prove them equivalent, so they stay survivors
        (93.3%, control 95.0%).
      - sign-off mutants; bench ``sweep``
+   * - Two mutants of the head lane's draw survive (commit 818203a):
+       u_hscale's frame_on set again at the end of a stripe that is not the
+       last, and u_vscale's free_keep_row inverted.
+     - minor
+     - frame_on is already 1 there: stripe_on is set only while frame_on is
+       1 and both clear together, and an output issues only while
+       stripe_on is 1, so the mutant changes no state that the design
+       reaches. free_keep_row decides the writer's room only while the tail
+       lane has no read left, the head lane holds no row and no row is
+       prepared; a row is prepared within five cycles of the head lane
+       taking the last one, and in that gap the writer, which needs at
+       least two cycles a row, never holds all four buffers. Frames with
+       sources of two to seven columns, steps of 1/16 to 1/4 and fast
+       memory did not catch it. Both rest on reasoning and simulation, not
+       a proof. A third survivor of that draw, u_unpack's address bit 0
+       cleared while no pixel is taken, is caught by the starved-source
+       case added to bench run ``upscale``.
+     - sign-off mutants (92 to 95% caught); bench ``upscale``
    * - force_b never set, a mutant of the release 1.1 switch that the
        sign-off's draw of the patched RTL left alive (run R13): the bench's
        pll_b never stopped, so no run needed the force.

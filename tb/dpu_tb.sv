@@ -1675,6 +1675,12 @@ module dpu_tb;
         write_ok(REG_CLKSEL, 32'h0);
         wait_clock_status(ST_CLK_A, "high mode");
 
+        // A starved source stops the line buffer writer inside rows, at odd
+        // addresses on stripes whose fetched range starts at an odd column
+        traffic(300, 10);
+        predicted_frame_setup(64, 8, 40, 10, 8, 0, 5'h0, 8'hFF, 32'h08000, 32'h10000);
+        predicted_frame("starved source, h 0x8000, stripe 8");
+
         // Table accesses after a scaled frame reach the phase they address
         for (int phase = 0; phase < 32; phase++) begin
             write_ok(TBL_HCOEF + phase * 8, (32'd128 << 9) + phase);
