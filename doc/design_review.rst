@@ -377,7 +377,8 @@ it has since been fixed.
        a proof. A third survivor of that draw, u_unpack's address bit 0
        cleared while no pixel is taken, is caught by the starved-source
        case added to bench run ``upscale``.
-     - sign-off mutants (92 to 95% caught); bench ``upscale``
+     - sign-off mutants (26 of 30 and 18 of 20 control caught at commit
+       818203a, before the starved-source case); bench ``upscale``
    * - force_b never set, a mutant of the release 1.1 switch that the
        sign-off's draw of the patched RTL left alive (run R13): the bench's
        pll_b never stopped, so no run needed the force.
