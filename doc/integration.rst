@@ -186,7 +186,9 @@ again. The block then has no pipe clock until that PLL runs again.
 3.2 Release 1.1
 ---------------
 
-Release 1.1 removes the requirement: a source may stop high or low. Each
+Release 1.1 removes the requirement: a source may stop high or low. Its
+switch, first built as an ECO on release 1.0's database, is part of the RTL
+from commit 988a59f on and is laid out from RTL by run R14. Each
 gated clock passes an AND gate, driven by a force flop of its own source,
 in front of the OR gate. Three pclk flops, which pclk_rst_n does not reset,
 sample pipe_rst_n at the port, so that 20 to 30 ns after pipe_rst_n falls

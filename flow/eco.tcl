@@ -231,9 +231,6 @@ foreach line [split [read $source] "\n"] {
 close $source
 utl::info FLW 952 "$swap_count setup swaps from eco_setup.tcl applied"
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-
 set_propagated_clock [all_clocks]
 # Should the router still stop on a pin without access, every signal net of
 # the pin's cell loses its wires and the router runs again, at most twice.
@@ -250,11 +247,65 @@ foreach net [$block getNets] {
     }
 }
 
+# The trunk nets' non-default rule of double spacing is tapered to the
+# default at each pin by the main route, and the router reads the tapered
+# pin segments back at double spacing: they break it against rails and
+# pins that it cannot move (run R13, section 2; here 269 markers after the
+# first pass of the first trial, none converging). The rules are relaxed to
+# the default spacing for the route and restored after it, and the ruled
+# nets' wires, which the router writes back without their taper marks, are
+# kept in their global-wire slots and put back once the router's shapes are
+# found equal to them.
+set tech [ord::get_db_tech]
+set relaxed {}
+foreach rule [$block getNonDefaultRules] {
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} continue
+        lappend relaxed [list $layer_rule [$layer_rule getSpacing]]
+        $layer_rule setSpacing [$layer getSpacing]
+    }
+}
+utl::info FLW 975 "[llength $relaxed] layer rules relaxed to the default spacing for the route"
+
+proc wire_shapes {wire} {
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            set box [$shape getBox]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend shapes [list via [$via getName] [$box xMin] [$box yMin]]
+            } else {
+                lappend shapes [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return [lsort -unique $shapes]
+}
+
+set kept {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+    [odb::dbWire_create $net 1] append [$net getWire]
+    dict set kept [$net getName] [wire_shapes [$net getWire]]
+}
+utl::info FLW 972 "[dict size $kept] nets with a rule kept aside for the route"
+
 set report_file $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 close [open $report_file w]
 for {set attempt 1} {$rerouted} {incr attempt} {
     if {![catch {detailed_route -output_drc $report_file \
-                     -droute_end_iter 64 -verbose 1} message]} {
+                     -droute_end_iter 16 -verbose 1} message]} {
         break
     }
     set log [open $::env(LOG_DIR)/6_0_eco.log]
@@ -277,6 +328,30 @@ for {set attempt 1} {$rerouted} {incr attempt} {
         utl::warn FLW 956 "attempt $attempt: $pin had no access point, its cell's nets are routed again"
     }
 }
+
+foreach entry $relaxed {
+    lassign $entry layer_rule spacing
+    $layer_rule setSpacing $spacing
+}
+
+set moved_nets {}
+dict for {name shapes} $kept {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" || [wire_shapes [$net getWire]] ne $shapes} {
+        lappend moved_nets $name
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append [$net getGlobalWire]
+    odb::dbWire_destroy [$net getGlobalWire]
+}
+if {[llength $moved_nets]} {
+    utl::error FLW 971 "the route moved [llength $moved_nets] nets with a non-default rule: [lrange $moved_nets 0 9]"
+}
+
+# Fillers go in after the route, as in the main flow
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 # A stage that leaves router violations writes no database
 set report [open $report_file]
