@@ -329,6 +329,29 @@ for {set attempt 1} {$rerouted} {incr attempt} {
     }
 }
 
+# A marker that the router keeps pass after pass lies on a wire that it
+# does not rip up (the second trial kept one M3 short between two nets of
+# u_rd from its fourth pass to its last). The signal nets named in the
+# markers lose their wires and are routed again, at most twice.
+for {set round 1} {$rerouted && $round <= 2} {incr round} {
+    set report [open $report_file]
+    set marked [lsort -unique [regexp -all -inline {net:\S+} [read $report]]]
+    close $report
+    if {![llength $marked]} break
+    foreach item $marked {
+        set name [string range $item 4 end]
+        set net  [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $kept $name]} {
+            utl::error FLW 973 "router marker on $name, which the stage does not route again"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::warn FLW 974 "round $round: [llength $marked] nets of the router's markers routed again: [lrange $marked 0 9]"
+    detailed_route -output_drc $report_file -droute_end_iter 16 -verbose 1
+}
+
 foreach entry $relaxed {
     lassign $entry layer_rule spacing
     $layer_rule setSpacing $spacing
