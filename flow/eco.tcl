@@ -106,6 +106,42 @@ global_route -start_incremental
 # (limit 320 ps), and the detailed route of those 16 nets left 249 markers
 # after its first iteration (metal spacing on M1 and M2, as on R7 and R10),
 # so the trial was stopped.
+# A high-fanout net over the slew limit first gets its driver's SLVT twin,
+# which keeps the cell's outline and wires. Buffers that repair_design adds
+# route nets again, and in the first layout with the head lane two rerouted
+# high-fanout nets of u_rd kept an M3 short in the channel between two source
+# FIFO macros however often they were routed again.
+set slew_limit 320.0
+set slew_swaps 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] < 13} continue
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin eq ""} continue
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    if {$driver eq "" || $worst <= 0.95 * $slew_limit} continue
+    set master_name [[$driver getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R)$} $master_name {_ASAP7_75t_SL} twin_name]} continue
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL"} continue
+    $driver swapMaster $twin
+    incr slew_swaps
+    utl::info FLW 903 [format "slew %.1f ps on %s: %s -> %s" $worst [$net getName] $master_name $twin_name]
+}
+utl::info FLW 904 "$slew_swaps drivers of high-fanout nets swapped to SLVT for slew"
+
 repair_design -slew_margin 5 -cap_margin 5
 
 # Hold and removal in shift, at both corners, where this session's view is
@@ -267,7 +303,7 @@ foreach rule [$block getNonDefaultRules] {
         $layer_rule setSpacing [$layer getSpacing]
     }
 }
-utl::info FLW 975 "[llength $relaxed] layer rules relaxed to the default spacing for the route"
+utl::info FLW 909 "[llength $relaxed] layer rules relaxed to the default spacing for the route"
 
 proc wire_shapes {wire} {
     set shapes {}
@@ -299,7 +335,7 @@ foreach net [$block getNets] {
     [odb::dbWire_create $net 1] append [$net getWire]
     dict set kept [$net getName] [wire_shapes [$net getWire]]
 }
-utl::info FLW 972 "[dict size $kept] nets with a rule kept aside for the route"
+utl::info FLW 906 "[dict size $kept] nets with a rule kept aside for the route"
 
 set report_file $::env(REPORTS_DIR)/6_0_eco_drc.rpt
 close [open $report_file w]
@@ -342,13 +378,13 @@ for {set round 1} {$rerouted && $round <= 2} {incr round} {
         set name [string range $item 4 end]
         set net  [$block findNet $name]
         if {$net eq "NULL" || [$net isSpecial] || [dict exists $kept $name]} {
-            utl::error FLW 973 "router marker on $name, which the stage does not route again"
+            utl::error FLW 907 "router marker on $name, which the stage does not route again"
         }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    utl::warn FLW 974 "round $round: [llength $marked] nets of the router's markers routed again: [lrange $marked 0 9]"
+    utl::warn FLW 908 "round $round: [llength $marked] nets of the router's markers routed again: [lrange $marked 0 9]"
     detailed_route -output_drc $report_file -droute_end_iter 16 -verbose 1
 }
 
@@ -369,7 +405,7 @@ dict for {name shapes} $kept {
     odb::dbWire_destroy [$net getGlobalWire]
 }
 if {[llength $moved_nets]} {
-    utl::error FLW 971 "the route moved [llength $moved_nets] nets with a non-default rule: [lrange $moved_nets 0 9]"
+    utl::error FLW 905 "the route moved [llength $moved_nets] nets with a non-default rule: [lrange $moved_nets 0 9]"
 }
 
 # Fillers go in after the route, as in the main flow
