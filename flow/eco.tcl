@@ -106,32 +106,47 @@ global_route -start_incremental
 # (limit 320 ps), and the detailed route of those 16 nets left 249 markers
 # after its first iteration (metal spacing on M1 and M2, as on R7 and R10),
 # so the trial was stopped.
-# A high-fanout net over the slew limit first gets its driver's SLVT twin,
+# A net over the slew limit first gets its driver's SLVT twin,
 # which keeps the cell's outline and wires. Buffers that repair_design adds
 # route nets again, and in the first layout with the head lane two rerouted
 # high-fanout nets of u_rd kept an M3 short in the channel between two source
 # FIFO macros however often they were routed again.
 set slew_limit 320.0
-set slew_swaps 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] < 13} continue
-    set driver ""
+
+proc worst_slew {iterm} {
+    set pin [get_pins -quiet [$iterm getName]]
     set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            continue
-        }
-        set pin [get_pins -quiet [$iterm getName]]
-        if {$pin eq ""} continue
-        foreach property {slew_max_rise slew_max_fall} {
-            set slew [get_property $pin $property]
-            if {$slew ne "" && $slew > $worst} {
-                set worst $slew
-            }
+    if {$pin eq ""} {
+        return $worst
+    }
+    foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
         }
     }
-    if {$driver eq "" || $worst <= 0.95 * $slew_limit} continue
+    return $worst
+}
+
+set slew_swaps 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            break
+        }
+    }
+    if {$driver eq "" || [worst_slew $driver] <= 0.7 * $slew_limit} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set worst [expr {max($worst, [worst_slew $iterm])}]
+        }
+    }
+    set driver [$driver getInst]
+    if {$worst <= 0.95 * $slew_limit} continue
     set master_name [[$driver getMaster] getName]
     if {![regsub {_ASAP7_75t_(L|R)$} $master_name {_ASAP7_75t_SL} twin_name]} continue
     set twin [[ord::get_db] findMaster $twin_name]
@@ -140,7 +155,7 @@ foreach net [$block getNets] {
     incr slew_swaps
     utl::info FLW 903 [format "slew %.1f ps on %s: %s -> %s" $worst [$net getName] $master_name $twin_name]
 }
-utl::info FLW 904 "$slew_swaps drivers of high-fanout nets swapped to SLVT for slew"
+utl::info FLW 904 "$slew_swaps drivers swapped to SLVT for slew"
 
 repair_design -slew_margin 5 -cap_margin 5
 
