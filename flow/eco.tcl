@@ -94,23 +94,12 @@ foreach net [$block getNets] {
     }
 }
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
-
-# Slew and load left over after extraction. The margins of the placement
-# stages (15% and 10%) cover the estimate's error; this session reads the
-# routed extraction, whose SPEF has the sign-off's nets and values (R10:
-# 105,261 nets, one extractor and rule file), so 5% is kept. R11's first
-# eco trial repaired at 15%: two buffers for one u_blend net at 272.4 ps
-# (limit 320 ps), and the detailed route of those 16 nets left 249 markers
-# after its first iteration (metal spacing on M1 and M2, as on R7 and R10),
-# so the trial was stopped.
 # A net over the slew limit first gets its driver's SLVT twin,
 # which keeps the cell's outline and wires. Buffers that repair_design adds
 # route nets again, and in the first layout with the head lane two rerouted
 # high-fanout nets of u_rd kept an M3 short in the channel between two source
-# FIFO macros however often they were routed again.
+# FIFO macros however often they were routed again. The swaps come before
+# the incremental global route, which would take their nets' wires.
 set slew_limit 320.0
 
 proc worst_slew {iterm} {
@@ -157,6 +146,19 @@ foreach net [$block getNets] {
 }
 utl::info FLW 904 "$slew_swaps drivers swapped to SLVT for slew"
 
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# Slew and load left over after extraction. The margins of the placement
+# stages (15% and 10%) cover the estimate's error; this session reads the
+# routed extraction, whose SPEF has the sign-off's nets and values (R10:
+# 105,261 nets, one extractor and rule file), so 5% is kept. R11's first
+# eco trial repaired at 15%: two buffers for one u_blend net at 272.4 ps
+# (limit 320 ps), and the detailed route of those 16 nets left 249 markers
+# after its first iteration (metal spacing on M1 and M2, as on R7 and R10),
+# so the trial was stopped.
 repair_design -slew_margin 5 -cap_margin 5
 
 # Hold and removal in shift, at both corners, where this session's view is
