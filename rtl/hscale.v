@@ -88,6 +88,11 @@ module hscale (
     reg         geometry_start;
     reg  [12:0] x0;
     wire        geometry_done;
+
+    // The next stripe's geometry may still be computed when a frame is
+    // aborted; the abort stops it, so that its result cannot stand for the
+    // next frame's first stripe
+    wire        geometry_rst_n = rst_n && !frame_abort;
     wire [9:0]  stripe_count;
     wire [30:0] first_position;
     wire [15:0] first_column;
@@ -95,7 +100,7 @@ module hscale (
 
     stripe_geometry u_geometry (
         .clk          (gclk),
-        .rst_n        (rst_n),
+        .rst_n        (geometry_rst_n),
         .start        (geometry_start),
         .x0           (x0),
         .hstep        (hstep),
@@ -241,11 +246,11 @@ module hscale (
                 frame_on       <= 1'b1;
                 x0             <= 13'd0;
                 geometry_start <= 1'b1;
+                geometry_ready <= 1'b0;
                 last_stripe    <= 1'b0;
-            end
-
-            if (geometry_done)
+            end else if (geometry_done) begin
                 geometry_ready <= 1'b1;
+            end
 
             if (issue) begin
                 row_end <= row_end ? (stripe_n == 10'd1) : (out_x + 10'd2 == stripe_n);

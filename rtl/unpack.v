@@ -80,6 +80,11 @@ module unpack #(
     reg         geometry_start;
     reg  [12:0] x0;
     wire        geometry_done;
+
+    // The next stripe's geometry may still be computed when a frame is
+    // aborted; the abort stops it, so that its result cannot stand for the
+    // next frame's first stripe
+    wire        geometry_rst_n = rst_n && !frame_abort;
     wire [15:0] cfirst;
     wire [12:0] cs;
     wire [12:0] ce;
@@ -89,7 +94,7 @@ module unpack #(
         .VTAPS (VTAPS)
     ) u_geometry (
         .clk          (gclk),
-        .rst_n        (rst_n),
+        .rst_n        (geometry_rst_n),
         .start        (geometry_start),
         .x0           (x0),
         .hstep        (hstep),
@@ -219,11 +224,11 @@ module unpack #(
                 frame_on       <= 1'b1;
                 x0             <= 13'd0;
                 geometry_start <= 1'b1;
+                geometry_ready <= 1'b0;
                 last_stripe    <= 1'b0;
-            end
-
-            if (geometry_done)
+            end else if (geometry_done) begin
                 geometry_ready <= 1'b1;
+            end
 
             if (row_start)
                 in_row <= 1'b1;

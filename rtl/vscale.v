@@ -103,6 +103,11 @@ module vscale #(
     reg         last_stripe;
     reg  [12:0] x0;
     wire        geometry_done;
+
+    // The next stripe's geometry may still be computed when a frame is
+    // aborted; the abort stops it, so that its result cannot stand for the
+    // next frame's first stripe
+    wire        geometry_rst_n = rst_n && !frame_abort;
     wire [9:0]  stripe_count;
     wire [15:0] first_column;
     wire [15:0] last_column;
@@ -114,7 +119,7 @@ module vscale #(
         .VTAPS (VTAPS)
     ) u_geometry (
         .clk          (gclk),
-        .rst_n        (rst_n),
+        .rst_n        (geometry_rst_n),
         .start        (geometry_start),
         .x0           (x0),
         .hstep        (hstep),
