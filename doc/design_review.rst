@@ -360,6 +360,16 @@ it has since been fixed.
        sign-off did not prove them equivalent, so they stay survivors
        (93.3%, control 95.0%).
      - sign-off mutants; bench ``sweep``
+   * - An aborted frame could leave the next stripe's geometry, computed
+       ahead since the upscaling mend, standing for the next frame's first
+       stripe: after fclk_rst_n with a START in flight the next frame wrote
+       wrong words and did not end.
+     - serious
+     - Fixed in the RTL (commit 9fc9d54): the geometry units are reset by
+       the abort and a frame start clears a standing result. Run R14's
+       netlist predates the fix.
+     - reset testbench at seed 955631886 (failed on R14's RTL, passes after
+       the fix, as do four other seeds); bench
    * - Two mutants of the head lane's draw survive (commit 818203a):
        u_hscale's frame_on set again at the end of a stripe that is not the
        last, and u_vscale's free_keep_row inverted.

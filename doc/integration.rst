@@ -553,3 +553,11 @@ rebuilt, levels and, on this first recording run, record not
 applicable); every own check of the ECO passed (runs/R13_eco.rst). The
 release run of 1.1 from a fresh clone has not been made, so release 1.1
 is not yet released; release 1.0 stays the signed-off release.
+
+The sources now carry the switch combiner and the upscaling mend in their
+RTL. Their layout run R14 (runs/R14_head_lane.rst) failed three sign-off
+items, listed in the sign-off's pending list: clock pin slew at four pclk
+registers (81.8 ps), static IR drop on VDD (2.148%) and the die area goal
+(41,886 um2), and the reset testbench found a defect of the mend that was
+fixed in the RTL after the run. The figures of this document are release
+1.0's unless they name R14.

@@ -34,4 +34,8 @@ R11   67d7e78    global rt.  +0.4         0      met      0         not run   21
 R11   46f44fa    routed      +13.4        0      +9.7 FF  0         0         eco: 1 Vt swap; shift hold +6.7 FF
 R12   6420c25    routed      +13.4        0      +9.7 FF  0         0         release: empty build; R11's netlist, DEF
 R13   731e17d    eco routed  +13.4        0      +9.0 FF  not run   0         switch ECO on R12: 11 cells, 22 nets
+R14   c525351    clock tree  stopped      --     --       --        --        head lane; leaf split name taken twice
+R14   ba7eef2    shift       -9.4         --     +14.5 FF not run   not run   unpack count to src_fifo pop
+R14   818203a    global rt.  +0.7         0      +15.0    0         not run   265 setup endpoints repaired
+R14   818203a    routed      +5.5         0      +3.3 FF  0         0         eco: 2 Vt swaps; die 41,886 um2, 15,656 cell
 ===== ========== =========== ============ ====== ======== ========= ========= ===========================
