@@ -84,7 +84,7 @@ Three trials reached the eco stage's database; the third is R14.
 1. Commit c525351 (head lane only): the tree stage stopped with ``Error:
    cts.tcl, 90 invalid command name "NULL"``. post_cts.tcl split a leaf net
    a second time in a later slew round, and the copy buffer's name
-   (clkbuf_split_ plus the net name) already existed, so dbInst_create
+   (``clkbuf_split_`` and the net name) already existed, so dbInst_create
    returned NULL. The split names now carry a count.
 2. Commit ba7eef2 (with the write and stripe fixes): the shift stage's
    mode check stopped with ``[ERROR FLW-0964] high: negative slack after
