@@ -52,7 +52,7 @@ export SYNTH_ARGS              = -noabc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is derived from the first synthesis by flow/outline.tcl.
+# flow/outline.tcl writes the outline fixed at RTL freeze.
 -include $(OUTLINE_FILE)
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/floorplan.tcl

@@ -1,6 +1,6 @@
 # ============================================================================
 # outline.tcl
-# Die and core outline from the synthesized area
+# Die and core outline fixed at RTL freeze
 # ============================================================================
 
 read_db $::env(DPU_BUILD)/results/1_synth.odb
@@ -27,32 +27,26 @@ foreach inst [$block getInsts] {
 # Core size
 # ----------------------------------------------------------------------------
 
-# Utilization counts the core less the PLL keep-out and its halo.
-set utilization   0.52
-set keepout_side  42.0
-set margin        2.16
-set min_width     162.0
-set max_aspect    1.2
-set row_pitch     0.54
+# The outline is the one fixed at RTL freeze, which the first synthesis gave
+# at 52% starting utilization. Later RTL changes fill it further, up to the
+# floorplan check's bound.
+set margin          2.16
+set width           191.70
+set height          191.70
+set keepout_side    42.0
+set max_utilization 0.66
 
-set free_area [expr {($cell_area + $macro_area) / $utilization}]
 set keepout_in_core [expr {($keepout_side - $margin) ** 2}]
-set core_area [expr {$free_area + $keepout_in_core}]
+set free_area   [expr {$width * $height - $keepout_in_core}]
+set utilization [expr {($cell_area + $macro_area) / $free_area}]
+set die_width   [expr {$width + 2 * $margin}]
+set die_height  [expr {$height + 2 * $margin}]
 
-# The north band holds five regfile pairs side by side, which sets a
-# least width.
-set width  [expr {max(sqrt($core_area), $min_width)}]
-set width  [expr {ceil($width / $row_pitch) * $row_pitch}]
-set height [expr {ceil($core_area / $width / $row_pitch) * $row_pitch}]
-if {$width / $height > $max_aspect} {
-    set height [expr {ceil($width / $max_aspect / $row_pitch) * $row_pitch}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $width $height $die_width $die_height [expr {100 * $utilization}]]
+if {$utilization > $max_utilization} {
+    utl::error FLW 981 [format "synthesized area fills %.1f%% of the fixed core" [expr {100 * $utilization}]]
 }
-
-set die_width  [expr {$width + 2 * $margin}]
-set die_height [expr {$height + 2 * $margin}]
-
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $width $height $die_width $die_height]
 
 set file [open $::env(DPU_BUILD)/outline.mk w]
 puts $file [format "export DIE_AREA  = 0 0 %.3f %.3f" $die_width $die_height]

@@ -25,13 +25,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # The upper mesh carries the whole block's current from the bump sites (one
-# VDD and one VSS bump every 50 um) down to M6. With one strap pair every
-# 25 um the first routed database dropped 14% at the bump-fed analysis, most
-# of it spread over M7 to M9: M8 and M9, which carry no signals, now hold a
-# pair every 6.25 um (half of each layer covered), and M7 a pair every
-# 12.5 um, so that M6 reaches an M7 strap within 6.25 um. Every bump site
-# still lands on a strap of its own net.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.706 -pitch 12.5 -offset 6.0
+# VDD and one VSS bump every 50 um) down to M6. M8 and M9, which carry no
+# signals, hold a pair every 6.25 um (half of each layer covered). M7 holds
+# a pair every 6.25 um under the M9 straps of the same net, because with a
+# pair every 12.5 um the M6 to M7 via stacks beside the west-edge FIFO macros
+# carried up to 1.5 mA each and set the worst drop. Signals barely use M7.
+# Every bump site still lands on a strap of its own net.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.581 -pitch 6.25 -offset 6.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.525 -pitch 6.25 -offset 6.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.525 -pitch 6.25 -offset 6.0
 

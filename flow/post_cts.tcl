@@ -472,7 +472,67 @@ proc split_leaf {driver net} {
     }
 }
 
-for {set round 0} {$round < 4} {incr round} {
+# A leaf with few registers that is still slow at the largest driver has a
+# long wire to some of its sinks: the tree builder clusters registers that
+# placement spread apart. The sinks more than far_sink from the driver get a
+# copy of it at their centroid, or the driver itself moves there when every
+# sink is far. A later round then sees the longer wire on the driver's input.
+set ::far_sink 20.0
+
+proc split_far {driver net} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    lassign [iterm_xy [$driver findITerm Y]] driver_x driver_y
+    set sinks {}
+    set far   {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend sinks $iterm
+        lassign [iterm_xy $iterm] x y
+        if {[distance $driver_x $driver_y $x $y] > $::far_sink} {
+            lappend far [list $x $y $iterm]
+        }
+    }
+    if {![llength $far]} {
+        return 0
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $far {
+        set sum_x [expr {$sum_x + [lindex $sink 0]}]
+        set sum_y [expr {$sum_y + [lindex $sink 1]}]
+    }
+    set location [list [expr {round($sum_x / [llength $far] / 0.054) * round(0.054 * $dbu)}] \
+                       [expr {round($sum_y / [llength $far] / 0.27) * round(0.27 * $dbu)}]]
+    if {[llength $far] == [llength $sinks]} {
+        lassign $location x y
+        if {[distance $driver_x $driver_y [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] < 2.0} {
+            return 0
+        }
+        $driver setLocation {*}$location
+        $driver setPlacementStatus PLACED
+        return 1
+    }
+    regsub -all {[^A-Za-z0-9]+} [$net getName] _ name
+    incr ::leaf_splits
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_${name}_$::leaf_splits]
+    set half   [odb::dbNet_create $block clknet_split_${name}_$::leaf_splits]
+    $half setSigType CLOCK
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $half
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    foreach sink $far {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $half
+    }
+    return 1
+}
+
+for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
     set resized 0
     set split   0
@@ -509,6 +569,11 @@ for {set round 0} {$round < 4} {incr round} {
         }
         if {[lsearch $buf_sizes $size] >= [lsearch $buf_sizes 16f]} {
             if {$registers < 4} {
+                if {$registers > 0 && ![string match clknet_trunk_* [$net getName]] &&
+                    [split_far $driver $net]} {
+                    incr split
+                    continue
+                }
                 utl::warn FLW 948 [format "clock net %s: %.1f ps at SS, %s drives %d registers" \
                     [$net getName] $worst_slew $master $registers]
                 incr stuck
