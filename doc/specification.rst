@@ -526,12 +526,13 @@ separate because each unit works on a different stripe at a time.
 9 Floorplan
 ===========
 
-The outline is derived by the flow from the synthesized area at 52% starting
+The outline was derived from the frozen RTL's synthesis at 52% starting
 utilization, counted as standard cell and macro area over the core area less
-the PLL keep-out with its halo. The frozen RTL's synthesis gives 12,612 um2
-of standard cells and 5,637 um2 of macros, and so a core of 191.70 x 191.70 um
-(aspect 1.000) in a die of 196.02 x 196.02 um. This is the outline fixed at
-RTL freeze (section 13).
+the PLL keep-out with its halo. That synthesis gave 12,612 um2 of standard
+cells and 5,637 um2 of macros, and so a core of 191.70 x 191.70 um (aspect
+1.000) in a die of 196.02 x 196.02 um. This outline is fixed (section 13),
+and the flow keeps it for later RTL. The floorplan check bounds the
+utilization of the routed database to 50 to 66%.
 
 ============================ ==================================================
 Region                       Contents
@@ -569,7 +570,7 @@ Layer  Direction  Width (um)  Pitch (um)   Role
 M1, M2 horizontal 0.018       0.54         rails on every row
 M5     vertical   0.12        5.4          core; 2.16 um pitch over the macros
 M6     horizontal 0.288       5.4          core and macros
-M7     vertical   0.544       12.5         bridge between M6 and M8
+M7     vertical   0.544       6.25         bridge between M6 and M8
 M8     horizontal 1.6         6.25         mesh
 M9     vertical   1.6         6.25         mesh and bump landing
 ====== ========== =========== ============ ==========================================
@@ -577,7 +578,11 @@ M9     vertical   1.6         6.25         mesh and bump landing
 The pitch is that of one strap pair. The first routed database had one pair
 every 25 um on M7 to M9 and dropped 14.1% on VDD at the sign-off's analysis,
 most of it spread over the upper mesh. M8 and M9 carry no signals, so they
-now cover half of their layer, and M7 reaches every M6 strap within 6.25 um.
+now cover half of their layer. M7 had one pair every 12.5 um until the
+head lane (section 3.4) raised the power to 101 mW, when the M6 to M7 via
+stacks beside the west-edge FIFO macros carried up to 1.5 mA each and VDD
+dropped 2.15%. M7 now has a pair under every pair of M9 straps, since
+signals barely use it.
 scripts/ir_estimate.tcl compares grids with the block's power spread by area;
 on the first routed database it gave 11.5% for the old grid and 1.24% (VDD)
 and 1.41% (VSS) for the new one. The sign-off's ir check with the workload's
@@ -637,7 +642,7 @@ content of its inputs changes.
 ============ ==============================================================
 Stage        Project's steps
 ============ ==============================================================
-floorplan    outline from the synthesized area, pins, macros, taps, grid,
+floorplan    the fixed outline, pins, macros, taps, grid,
              scan flop swap
 place        chains stitched by tree and location after global placement,
              scan_in and scan_out buffered at their pins, scan_mode repaired
@@ -645,9 +650,11 @@ place        chains stitched by tree and location after global placement,
              load margin
 cts          roots fixed at the clock pins, SLVT clock cells, a trunk from
              the pipe_clk root to the unit gates, macro clock pins on leaf
-             buffers of their own, clock leaves sized up or split to 50 ps of
-             sink slew at SS, pipe branches matched by delay, scan_clk delay
-             chains of SLVT buffers matched at SS and FF, repair at SS and FF
+             buffers of their own, clock leaves sized up, their far sinks
+             given a driver of their own, or split to 50 ps of sink slew at
+             SS, pipe branches matched by delay, scan_clk delay chains of
+             SLVT buffers matched at SS and FF, repair at SS and FF with
+             10 ps of setup margin
 shift        hold and removal against the scan_shift constraints alone, with
              a 25 ps margin at SS and FF; high and low setup and hold
              checked after it at both corners

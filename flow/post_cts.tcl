@@ -472,11 +472,13 @@ proc split_leaf {driver net} {
     }
 }
 
-# A leaf with few registers that is still slow at the largest driver has a
-# long wire to some of its sinks: the tree builder clusters registers that
-# placement spread apart. The sinks more than far_sink from the driver get a
-# copy of it at their centroid, or the driver itself moves there when every
-# sink is far. A later round then sees the longer wire on the driver's input.
+# A leaf that is still slow at the largest driver often has a long wire to
+# some of its sinks: the tree builder clusters registers that placement
+# spread apart, and can leave a leaf buffer 100 um from all of its registers.
+# The sinks more than far_sink from the driver get a copy of it at their
+# centroid, or the driver itself moves there when every sink is far. A later
+# round then sees the longer wire on the driver's input. Only a leaf without
+# far sinks is split in two.
 set ::far_sink 20.0
 
 proc split_far {driver net} {
@@ -568,12 +570,12 @@ for {set round 0} {$round < 6} {incr round} {
             continue
         }
         if {[lsearch $buf_sizes $size] >= [lsearch $buf_sizes 16f]} {
+            if {$registers > 0 && ![string match clknet_trunk_* [$net getName]] &&
+                [split_far $driver $net]} {
+                incr split
+                continue
+            }
             if {$registers < 4} {
-                if {$registers > 0 && ![string match clknet_trunk_* [$net getName]] &&
-                    [split_far $driver $net]} {
-                    incr split
-                    continue
-                }
                 utl::warn FLW 948 [format "clock net %s: %.1f ps at SS, %s drives %d registers" \
                     [$net getName] $worst_slew $master $registers]
                 incr stuck
@@ -906,6 +908,9 @@ dict for {root corners} $after {
 # Repair
 # ----------------------------------------------------------------------------
 
+# The shift stage's hold buffers on scan inputs cost a few ps of setup, and
+# the stage stops on any negative slack, so repair here keeps a margin.
+set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper
 
 detailed_placement
