@@ -420,9 +420,11 @@ estimate_parasitics -placement
 
 # The first routed databases had a few register clock pins at 63 to 71 ps of
 # slew at TT against 60. Each clock buffer whose sinks see more than
-# leaf_slew at SS on the placement estimate is sized up one step a round;
-# the margin covers the routed wires' extra load.
-set leaf_slew  50.0
+# leaf_slew at SS on the placement estimate is sized up one step a round.
+# The margin covers the routed wires: leaves are routed on M2 and M3, not on
+# the M5 of the estimate, and a leaf of 24 registers within 20 um of its
+# BUFx16f came out at 61.4 ps at TT with a 50 ps target.
+set leaf_slew  40.0
 set ::leaf_splits 0
 set buf_sizes  {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
 
