@@ -367,7 +367,7 @@ it has since been fixed.
      - serious
      - Fixed in the RTL (commit 9fc9d54): the geometry units are reset by
        the abort and a frame start clears a standing result. Run R14's
-       netlist predates the fix.
+       netlist predates the fix; run R15 lays it out.
      - reset testbench at seed 955631886 (failed on R14's RTL, passes after
        the fix, as do four other seeds); bench
    * - Two mutants of the head lane's draw survive (commit 818203a):

@@ -38,4 +38,8 @@ R14   c525351    clock tree  stopped      --     --       --        --        he
 R14   ba7eef2    shift       -9.4         --     +14.5 FF not run   not run   unpack count to src_fifo pop
 R14   818203a    global rt.  +0.7         0      +15.0    0         not run   265 setup endpoints repaired
 R14   818203a    routed      +5.5         0      +3.3 FF  0         0         eco: 2 Vt swaps; die 41,886 um2, 15,656 cell
+R15   1845ff6    shift       -0.3         --     +9.7 FF  not run   not run   fixed outline; leaf halving kept a far buffer
+R15   30681b3    routed      +8.2         0      +6.0 FF  0         0         M7 straps 6.25 um; leaf at 61.4 ps TT
+R15   2409dc9    global rt.  +0.7         0      +15.0    0         not run   leaf target 40 ps; 262 endpoints repaired
+R15   2409dc9    routed      +6.2         0      +2.3 FF  0         0         eco: 4 hold buffers, 1 Vt swap; signed off
 ===== ========== =========== ============ ====== ======== ========= ========= ===========================

@@ -3,19 +3,19 @@ dpu,bench_downscale_input_per_kcycle,1009.4
 dpu,bench_mixed_pixels_per_kcycle,684.2
 dpu,bench_pixels_per_kcycle,999.9
 dpu,bench_upscale_pixels_per_kcycle,1000
-dpu,cell_area_um2,15656.5
-dpu,core_area_um2,40136.1
-dpu,die_area_um2,41885.7
+dpu,cell_area_um2,15740.7
+dpu,core_area_um2,36748.9
+dpu,die_area_um2,38423.8
 dpu,excepted_endpoints,9494
 dpu,exceptions,105
-dpu,hold_slack_ns,0.003252
+dpu,hold_slack_ns,0.002303
 dpu,max_delays_ns,13.9167
 dpu,period_ns,1
-dpu,power_mw,101.037
-dpu,setup_slack_ns,0.005489
-dpu,synth_cells,121259
+dpu,power_mw,101.176
+dpu,setup_slack_ns,0.006242
+dpu,synth_cells,121575
 dpu,timed_endpoints,68670
-dpu,wire_length_um,587623
+dpu,wire_length_um,605396
 dpu_eco,bench_downscale_input_per_kcycle,998.4
 dpu_eco,bench_mixed_pixels_per_kcycle,670.5
 dpu_eco,bench_pixels_per_kcycle,1000
