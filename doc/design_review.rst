@@ -283,6 +283,24 @@ runs that followed are named in the last column.
      - No RTL change in release 1.0; its integration notes require outputs
        that stop low. Release 1.1 fixes it by an ECO (section 5).
      - section 4 of this document, integration notes section 3; run R13
+   * - R-6
+     - With the head lane's power (101 mW) VDD drops 2.15% at the
+       north-west source FIFO macro: only 564 M6 to M7 via stacks on VDD,
+       up to 1.45 mA through one, and the outline script grows the die for
+       the larger synthesis (41,886 um2 against the 38,424 um2 goal).
+     - serious
+     - M7 straps every 6.25 um under the M9 straps; the outline held at
+       the one fixed at RTL freeze.
+     - sign-off ir and goals (run R15: VDD 1.31%, VSS 1.18%, die 38,424
+       um2)
+   * - R-7
+     - A clock leaf buffer stands far from its registers (R14: 81.8 ps at
+       TT at three u_regs flops 31 to 83 um away), or a compact leaf routed
+       on M2 and M3 is slower than its M5 estimate (61.4 ps at TT).
+     - serious
+     - Far sinks get a driver of their own in the tree stage at any
+       register count, and the leaf target is 40 ps at SS.
+     - sign-off clocks (run R15: 50.0 ps worst of 10,632 pins)
 
 4 Weaknesses found later
 ========================

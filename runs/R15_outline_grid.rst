@@ -166,4 +166,7 @@ eco stage read +0.7 ps there (high, fast).
 
 The release run (a fresh clone with an empty build folder, ``make
 signoff`` and ``signoff run signoff/dpu.toml --release``) was not made.
-``make views`` was not run on R15.
+``make signoff`` was not run as one command: its own checks and its
+sign-off ran as listed in section 3 on the database that the flow had
+built. ``make views`` ran on R15 and printed VIEWS PASS, and its check
+rejected the damaged LEF and Liberty copies.
