@@ -158,8 +158,8 @@ the pipe side's table busy level are each caught.
      - Vertical down with horizontal up runs at about 0.66 of a pixel per
        cycle.
      - minor
-     - Stated in the specification; about 0.68 since a row's first words
-       are written to the head copies together.
+     - Stated in the specification; about 0.65 on whole 160-pixel stripes
+       (h = 2/3, v = 2.0).
      - ``low`` (case mixed, rate printed and checked)
    * - DR-16
      - The destination FIFO holds only 256 ns of pixels.

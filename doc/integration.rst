@@ -211,7 +211,7 @@ pipe_rst_n is the recovery, in these steps:
    switch enables with no clock running and returns CLKSEL to pll_a. A frame
    in progress is aborted and IRQ_STATUS.ABORT is set. In release 1.1 it
    also ends a level that a source stopped high holds on pipe_clk.
-2. Release pipe_rst_n and wait two pclk cycles (release 1.0) or four pclk
+2. Release pipe_rst_n and wait three pclk cycles (release 1.0) or four pclk
    cycles (release 1.1), after which CLKSEL takes writes again and, in
    release 1.1, the running source's force has been released.
 3. Write CLKSEL to select the running source. With pll_a stopped, the pll_b

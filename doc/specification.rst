@@ -351,7 +351,7 @@ been read: up to W + 12 cycles, which at 64 output rows gives 0.98 at
 STRIPE_WIDTH = 8 and 0.99 at 64. Downscaling consumes fetched input pixels at
 one per cycle, apart from the words that go to the head copies together. A
 pass that scales down vertically while it scales up horizontally writes one
-buffer per output row while it reads the others, and runs at about 0.68
+buffer per output row while it reads the others, and runs at about 0.65
 output pixels per cycle (h = 2/3, v = 2.0, 160-pixel stripes). The full rate holds with a read latency up to 150 ns: the destination FIFO
 holds 256 ns of pixels at 1.0 Gpixel/s.
 

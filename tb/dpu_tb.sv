@@ -1711,9 +1711,11 @@ module dpu_tb;
         run_case("mixed", 1'b1, 5'h0);
         rate = output_rate(PLL_B_PERIOD);
         $display("FIGURE mixed_pixels_per_kcycle %0.1f", rate);
-        // The stated rate is about 0.68 pixels per cycle, and 0.675 rounds to it
+        // The stated rate is about 0.65 pixels per cycle on whole 160-pixel
+        // stripes; this frame's second stripe is 80 pixels wide, which
+        // raises it to about 0.68, and 675 holds the frame to that
         if (rate < 675.0)
-            fail($sformatf("mixed scaling runs at %0.1f pixels per 1000 cycles, below the stated 0.68 per cycle", rate));
+            fail($sformatf("mixed scaling runs at %0.1f pixels per 1000 cycles, below 675 on this frame", rate));
         read_expect(REG_CLKSEL, 32'h1, "CLKSEL after a low-mode frame");
     endtask
 
