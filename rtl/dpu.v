@@ -415,6 +415,7 @@ module dpu #(
     wire [3:0]   lb_head_mask;
     wire [127:0] lb_head_data;
     wire         lb_wr_last;
+    wire         lb_row_end;
 
     unpack #(
         .VTAPS (VTAPS)
@@ -442,7 +443,8 @@ module dpu #(
         .lb_wr_data       (lb_wr_data),
         .lb_head_mask     (lb_head_mask),
         .lb_head_data     (lb_head_data),
-        .lb_wr_last       (lb_wr_last)
+        .lb_wr_last       (lb_wr_last),
+        .lb_row_end       (lb_row_end)
     );
 
     wire         col_valid;
@@ -480,6 +482,7 @@ module dpu #(
         .lb_head_mask     (lb_head_mask),
         .lb_head_data     (lb_head_data),
         .lb_wr_last       (lb_wr_last),
+        .lb_row_end       (lb_row_end),
         .vcoef_rd         (vcoef_rd),
         .vcoef_phase      (vcoef_phase),
         .vcoef_data       (vcoef_data),

@@ -29,7 +29,8 @@ module unpack #(
     output reg [31:0]  lb_wr_data,
     output reg [3:0]   lb_head_mask,
     output reg [127:0] lb_head_data,
-    output reg         lb_wr_last
+    output reg         lb_wr_last,
+    output             lb_row_end
 );
 
     wire gclk;
@@ -193,6 +194,9 @@ module unpack #(
                           ? {1'b0, macro_first_next} - address_next[3:0] + 4'd1 : 4'd1;
     wire [3:0] beat_run   = (head_run < beat_room) ? head_run : beat_room;
     wire [3:0] count_next = (pixels_left_next < {5'd0, beat_run}) ? pixels_left_next[3:0] : beat_run;
+
+    // The row's last pixel is taken in this cycle and written in the next
+    assign lb_row_end = row_end;
 
     assign src_pop = frame_on && (src_level != 7'd0) && (!have_beat || beat_done);
 

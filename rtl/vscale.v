@@ -27,6 +27,7 @@ module vscale #(
     input      [3:0]  lb_head_mask,
     input     [127:0] lb_head_data,
     input             lb_wr_last,
+    input             lb_row_end,
     output reg        vcoef_rd,
     output reg [4:0]  vcoef_phase,
     input      [45:0] vcoef_data,
@@ -176,7 +177,7 @@ module vscale #(
     localparam PREP_STEP  = 3'd2;
     localparam PREP_MOVE  = 3'd3;
     localparam PREP_BUF   = 3'd4;
-    localparam PREP_COEF  = 3'd5;
+    localparam PREP_COEF  = 3'd5;   // coefficients on their way
     localparam PREP_WAIT  = 3'd6;
 
     // Kept in its written encoding, so that the netlist's state
@@ -188,7 +189,6 @@ module vscale #(
     reg  signed [16:0]    position;
     reg  [13*VTAPS-1:0]   pend_row;
     reg  [3*VTAPS-1:0]    pend_buf;
-    reg  [4:0]            pend_phase;
     reg                   pend_last;
 
     wire [18:0] vfrac_sum = {3'b0, vfrac} + {1'b0, vstep};
@@ -235,7 +235,6 @@ module vscale #(
             position       <= 17'sd0;
             pend_row       <= {13*VTAPS{1'b0}};
             pend_buf       <= {3*VTAPS{1'b0}};
-            pend_phase     <= 5'd0;
             pend_last      <= 1'b0;
             geometry_start <= 1'b0;
             geometry_ready <= 1'b0;
@@ -301,18 +300,20 @@ module vscale #(
                     prep_state <= PREP_BUF;
                 end
 
+                // The row's coefficients are read here, so that they stand
+                // in vcoef_data from the second cycle of PREP_WAIT, the
+                // first in which the row can be taken
                 PREP_BUF: begin
-                    pend_buf   <= buffer_next;
-                    pend_row   <= clamped_next;
-                    pend_phase <= vfrac[15:11];
-                    pend_last  <= (prep_row == out_height - 13'd1);
-                    prep_state <= PREP_COEF;
+                    pend_buf    <= buffer_next;
+                    pend_row    <= clamped_next;
+                    pend_last   <= (prep_row == out_height - 13'd1);
+                    vcoef_rd    <= !v_bypass;
+                    vcoef_phase <= vfrac[15:11];
+                    prep_state  <= PREP_COEF;
                 end
 
                 PREP_COEF: begin
-                    vcoef_rd    <= !v_bypass;
-                    vcoef_phase <= pend_phase;
-                    prep_state  <= PREP_WAIT;
+                    prep_state <= PREP_WAIT;
                 end
 
                 PREP_WAIT: begin
@@ -355,6 +356,15 @@ module vscale #(
     wire [13:0] begun_rebase    = begun_plain - stripe_rows;
     wire [13:0] rows_done_next  = rebase ? done_rebase : done_plain;
     wire [13:0] rows_begun_next = rebase ? begun_rebase : begun_plain;
+
+    // A prepared row is ready once its last tap row is done, or is the row
+    // whose last pixel the writer takes in this cycle: that pixel reaches
+    // the macro and the head copies at the end of the next cycle, in which
+    // the row is taken, and the row's first reads come a cycle later
+    wire        written_plain  = lb_row_end ? ({1'b0, pend_last_row} <= done_plain)
+                                            : ({1'b0, pend_last_row} < done_plain);
+    wire        written_rebase = lb_row_end ? ({1'b0, pend_last_row} <= done_rebase)
+                                            : ({1'b0, pend_last_row} < done_rebase);
 
     always @(posedge gclk) begin
         if (!rst_n || frame_abort || frame_start) begin
@@ -412,7 +422,6 @@ module vscale #(
     reg  [8:0]          head_tail_slots;
     reg  [2:0]          head_tail_addr;
     reg  [8:0]          head_tail_reads;
-    reg                 head_coef_due;
     reg  [9*VTAPS-1:0]  head_coef;
     reg  [1:0]          heads_out;
     reg                 rebase_due;
@@ -429,7 +438,7 @@ module vscale #(
     // the head to end.
     wire head_issue = head_busy;
     wire head_early = (head_tail_reads > 9'd4) && !head_last;
-    wire hand_ready = head_hold && !head_coef_due && reading_idle && (!head_busy || head_early);
+    wire hand_ready = head_hold && reading_idle && (!head_busy || head_early);
     wire tail_start = hand_ready && has_credit_now && (head_tail_slots != 9'd0);
     wire tail_skip  = hand_ready && (head_tail_slots == 9'd0);
     wire hand       = tail_start || tail_skip;
@@ -462,16 +471,13 @@ module vscale #(
             head_tail_slots <= 9'd0;
             head_tail_addr  <= 3'd0;
             head_tail_reads <= 9'd0;
-            head_coef_due   <= 1'b0;
             head_coef       <= {9*VTAPS{1'b0}};
             heads_out       <= 2'd0;
             rebase_due      <= 1'b0;
         end else begin
-            head_coef_due <= take;
             heads_out     <= heads_out + {1'b0, take && !h_bypass} - {1'b0, head_taken};
-            if (head_coef_due)
-                head_coef <= coef_next;
             if (take) begin
+                head_coef       <= coef_next;
                 head_hold       <= 1'b1;
                 head_count      <= h_bypass ? 3'd4 : 3'd0;
                 head_buf        <= pend_buf;
@@ -557,9 +563,7 @@ module vscale #(
             reads_left <= reads_left_next;
             credits    <= credits_next;
             has_credit <= credit_next;
-            ready      <= (prep_state == PREP_WAIT) && !take
-                          && (rebase ? ({1'b0, pend_last_row} < done_rebase)
-                                     : ({1'b0, pend_last_row} < done_plain));
+            ready      <= (prep_state == PREP_WAIT) && !take && (rebase ? written_rebase : written_plain);
             if (tail_start) begin
                 slots_left     <= head_tail_slots - 9'd1;
                 read_next      <= {5'd0, head_tail_addr} + 8'd1;

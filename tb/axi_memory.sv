@@ -93,6 +93,7 @@ module axi_memory (
     int          rready_low;
     real         w_first_time;
     real         w_last_time;
+    real         w_time        [0:PLAN_BEATS-1];
     real         src_ar_time   [0:PLAN_BEATS-1];
     int          src_ar_end    [0:PLAN_BEATS-1];
     bit          src_ar_row    [0:PLAN_BEATS-1];
@@ -647,6 +648,8 @@ module axi_memory (
             if (w_beats == 0)
                 w_first_time = $realtime - SAMPLE;
             w_last_time = $realtime - SAMPLE;
+            if (w_beats < PLAN_BEATS)
+                w_time[w_beats] = $realtime - SAMPLE;
             w_beats = w_beats + 1;
         end
     endfunction

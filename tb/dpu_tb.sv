@@ -5,15 +5,16 @@
 
 `timescale 1ns/1ps
 
-module dpu_tb;
+// The design's vertical tap count: 3 as built, 4 and 5 accepted. The bench
+// passes it to the design, and the fetch plan depends on it.
+module dpu_tb #(
+    parameter VTAPS = 3
+);
 
     // ------------------------------------------------------------------------
     // Constants
     // ------------------------------------------------------------------------
 
-    // The design's vertical tap count, as its specification fixes it; the
-    // bench cannot read the parameter, and the fetch plan depends on it
-    localparam      VTAPS        = 3;
     localparam real SAMPLE       = 0.1;
     localparam real PLL_B_PERIOD = 5.0 / 3.0;
     localparam int  STRIPE_REFILL = 12;
@@ -130,7 +131,9 @@ module dpu_tb;
     // Design and memory
     // ------------------------------------------------------------------------
 
-    dpu dut (
+    dpu #(
+        .VTAPS (VTAPS)
+    ) dut (
         .pll_a       (pll_a),
         .pll_b       (pll_b),
         .fclk        (fclk),
@@ -869,9 +872,9 @@ module dpu_tb;
             ce = clamp(clast, 0, src_width - 1);
             plan_fetched = plan_fetched + (rl + 1) * (ce - cs + 1);
             // With the vertical filter in use, a stripe after the first waits
-            // for one of its source rows to be written
+            // for VTAPS - 1 - (VTAPS - 1) / 2 of its source rows to be written
             if (x0 > 0 && vstep != 32'h10000)
-                plan_refill = plan_refill + (ce - cs + 1) + STRIPE_REFILL;
+                plan_refill = plan_refill + (VTAPS - 1 - (VTAPS - 1) / 2) * ((ce - cs + 1) + STRIPE_REFILL);
             for (longint r = 0; r <= rl; r++) begin
                 for (longint j = cs >> 3; j <= ce >> 3; j++) begin
                     if (src_beats < PLAN_BEATS) begin
@@ -1410,6 +1413,39 @@ module dpu_tb;
         return 1000.0 * (expect_pixels - 8) / cycles;
     endfunction
 
+    // Output pixels per 1000 cycles over the write beats of stripes first
+    // to last (of stripe_width pixels, the last one narrower), counted from
+    // 20% to 90% of those beats: eight pixels a beat between the two beats'
+    // times. Every stripe of a frame is written before the next one.
+    function automatic real window_rate(real period, int width, int height, int stripe_width,
+                                        int first, int last);
+        int  begin_beat;
+        int  count;
+        int  b0;
+        int  b1;
+        real cycles;
+        begin_beat = 0;
+        count      = 0;
+        for (int k = 0; k * stripe_width < width; k++) begin
+            int n;
+            n = (stripe_width < width - k * stripe_width) ? stripe_width : width - k * stripe_width;
+            if (k < first)
+                begin_beat = begin_beat + height * (n / 8);
+            else if (k <= last)
+                count = count + height * (n / 8);
+        end
+        b0 = begin_beat + (count * 2) / 10;
+        b1 = begin_beat + (count * 9) / 10;
+        if (count < 10 || b1 >= u_memory.w_beats || b1 >= PLAN_BEATS) begin
+            fail($sformatf("rate window: beats %0d to %0d of %0d written", b0, b1, u_memory.w_beats));
+            return 0.0;
+        end
+        cycles = (u_memory.w_time[b1] - u_memory.w_time[b0]) / period;
+        if (cycles <= 0.0)
+            return 0.0;
+        return 1000.0 * 8.0 * (b1 - b0) / cycles;
+    endfunction
+
     // Fetched pixels per 1000 pipe cycles, estimated at the read port. A
     // source burst is issued only when the source FIFO (64 entries) has room
     // for all of it, so in steady state burst m issues when the pipe has
@@ -1507,13 +1543,14 @@ module dpu_tb;
         service(SERVICE_COMPARE, what);
     endtask
 
-    // Coefficient tables that keep only tap 1 at unity in every phase, so a
-    // scaled frame samples source pixel (floor(x * h), floor(y * v))
+    // Coefficient tables that keep only the centre tap at unity in every
+    // phase (horizontal tap 1, vertical tap (VTAPS - 1) / 2), so a scaled
+    // frame samples source pixel (floor(x * h), floor(y * v))
     task automatic nearest_tables();
         for (int phase = 0; phase < 32; phase++) begin
             write_ok(TBL_HCOEF + phase * 8, 32'd128 << 9);
             write_ok(TBL_HCOEF + phase * 8 + 4, 32'h0);
-            write_ok(TBL_VCOEF + phase * 8, 32'd128 << 9);
+            write_ok(TBL_VCOEF + phase * 8, 32'd128 << (9 * ((VTAPS - 1) / 2)));
             write_ok(TBL_VCOEF + phase * 8 + 4, 32'h0);
         end
     endtask
@@ -1602,6 +1639,11 @@ module dpu_tb;
         $display("FIGURE pixels_per_kcycle %0.1f", rate);
     endtask
 
+    // The rate runs alone, for builds at another tap count
+    task automatic test_uprate();
+        upscale_rates();
+    endtask
+
     task automatic test_upscale();
         real rate;
         traffic(150, 100);
@@ -1620,25 +1662,46 @@ module dpu_tb;
         $display("FIGURE downscale_input_per_kcycle %0.1f", rate);
     endtask
 
-    // Upscaling rate at the widest and the narrowest stripes, with the
-    // vertical filter bypassed and in use. Read data returns 20 ns after
-    // each AR and write responses 10 ns after the last beat, every channel
-    // always ready; every HCOEF and VCOEF phase holds a written word. Neither
-    // a row change nor, with v = 1.0, a stripe change costs an output cycle.
-    task automatic uprate_frame(string what, int width, int height, int src_width, int src_height,
-                                int stripe, int hstep, int vstep, real period);
+    // Upscaling rate with the vertical filter bypassed and in use, at the
+    // widest and the narrowest stripes, inside stripes and across stripe
+    // changes. Read data returns 20 ns after each AR and write responses
+    // 10 ns after the last beat, every channel always ready; every HCOEF and
+    // VCOEF phase holds a written word. The rate is counted from 20% to 90%
+    // of the write beats of stripes first to last.
+    task automatic uprate_window(string what, int width, int height, int src_width, int src_height,
+                                 int stripe, int hstep, int vstep, real period, int first, int last);
         real rate;
         predicted_frame_setup(width, height, src_width, src_height, stripe, 0, 5'h0, 8'hFF, hstep, vstep);
         predicted_frame(what);
-        rate = output_rate(period);
+        rate = window_rate(period, width, height, stripe, first, last);
         $display("- %s: %0.1f output pixels per 1000 cycles", what, rate);
         if (rate < 996.0)
             fail($sformatf("%s: %0.1f output pixels per 1000 cycles, below 996", what, rate));
     endtask
 
+    // Each stripe from first to last on its own, in one frame
+    task automatic uprate_stripes(string what, int width, int height, int src_width, int src_height,
+                                  int stripe, int hstep, int vstep, real period, int first, int last);
+        real rate;
+        predicted_frame_setup(width, height, src_width, src_height, stripe, 0, 5'h0, 8'hFF, hstep, vstep);
+        predicted_frame(what);
+        for (int k = first; k <= last; k++) begin
+            rate = window_rate(period, width, height, stripe, k, k);
+            $display("- %s, inside stripe %0d: %0.1f output pixels per 1000 cycles", what, k, rate);
+            if (rate < 996.0)
+                fail($sformatf("%s, inside stripe %0d: %0.1f output pixels per 1000 cycles, below 996", what, k, rate));
+        end
+    endtask
+
+    task automatic uprate_frame(string what, int width, int height, int src_width, int src_height,
+                                int stripe, int hstep, int vstep, real period);
+        uprate_window(what, width, height, src_width, src_height, stripe, hstep, vstep, period, 0, 8191);
+    endtask
+
     // With the vertical filter in use, each stripe change waits for one
-    // source row of W = CE - CS + 1 pixels to be written, up to W +
-    // STRIPE_REFILL cycles (specification, section 3.8)
+    // source row of W = CE - CS + 1 pixels at VTAPS = 3, two at 4 and 5, to
+    // be written (specification, section 3.8); the frame is held to that
+    // bound, counted from its first to its last write beat
     task automatic refill_frame(string what, int width, int height, int src_width, int src_height,
                                 int stripe, int hstep, int vstep, real period);
         real rate;
@@ -1663,13 +1726,39 @@ module dpu_tb;
         uprate_frame("h 0xFFFF, v 0xFFFF, stripe 248", 248, 64, 249, 66, 248, 32'h0FFFF, 32'h0FFFF, period_a);
         uprate_frame("h 0xFFFF, v 0x4000, stripe 8 of an 8 frame", 8, 512, 9, 130, 8, 32'h0FFFF, 32'h04000,
                      period_a);
+        // Vertical scaling alone, one stripe
+        uprate_frame("h 1.0, v 0xFFFF, stripe 8 of an 8 frame", 8, 32, 10, 33, 8, 32'h10000, 32'h0FFFF, period_a);
+        uprate_frame("h 1.0, v 0xC000, stripe 8 of an 8 frame", 8, 32, 10, 33, 8, 32'h10000, 32'h0C000, period_a);
+        uprate_frame("h 1.0, v 0xFFFF, stripe 16 of a 16 frame", 16, 32, 18, 33, 16, 32'h10000, 32'h0FFFF, period_a);
+        uprate_frame("h 1.0, v 0xFFFF, stripe 64 of a 64 frame", 64, 32, 66, 33, 64, 32'h10000, 32'h0FFFF, period_a);
+        // Interior stripes whose rows are W = n + 3 pixels
+        uprate_stripes("h 0xFFFF, v 0xFFFF, stripe 8", 32, 32, 33, 33, 8, 32'h0FFFF, 32'h0FFFF,
+                       period_a, 1, 2);
+        uprate_stripes("h 0xFFFF, v 0xE000, stripe 8", 32, 32, 33, 33, 8, 32'h0FFFF, 32'h0E000,
+                       period_a, 1, 2);
+        uprate_stripes("h 0xFFFF, v 0xFFFF, stripe 16", 64, 32, 65, 33, 16, 32'h0FFFF, 32'h0FFFF,
+                       period_a, 1, 2);
+        uprate_stripes("h 0xFFFF, v 0xFFFF, stripe 64", 256, 32, 257, 33, 64, 32'h0FFFF, 32'h0FFFF,
+                       period_a, 1, 2);
+        uprate_stripes("h 0xFFFF, v 0xFFFF, stripe 248", 496, 16, 497, 17, 248, 32'h0FFFF, 32'h0FFFF,
+                       period_a, 1, 1);
+        // Stripe changes with the vertical filter in use
         refill_frame("h 0xFFFF, v 0x4000, stripe 64", 248, 64, 249, 18, 64, 32'h0FFFF, 32'h04000, period_a);
         refill_frame("h 0xF000, v 0x4000, stripe 8", 248, 64, 233, 18, 8, 32'h0F000, 32'h04000, period_a);
         refill_frame("h 0xFFFF, v 0xC000, stripe 8", 248, 64, 249, 50, 8, 32'h0FFFF, 32'h0C000, period_a);
+        refill_frame("h 0xFFFF, v 0xC000, stripe 8 of a 64 frame", 64, 64, 65, 50, 8, 32'h0FFFF, 32'h0C000,
+                     period_a);
+        refill_frame("h 0x8000, v 0x8000, stripe 128", 512, 64, 257, 33, 128, 32'h08000, 32'h08000, period_a);
+        refill_frame("h 0xFFFF, v 0xC000, stripe 64", 256, 64, 257, 50, 64, 32'h0FFFF, 32'h0C000, period_a);
+        refill_frame("h 1.0, v 0x8000, stripe 128", 512, 32, 512, 17, 128, 32'h10000, 32'h08000, period_a);
         write_ok(REG_CLKSEL, 32'h1);
         wait_clock_status(ST_CLK_B, "low mode");
         uprate_frame("low mode, h 0xFFFF, v 1.0, stripe 8", 248, 64, 249, 66, 8, 32'h0FFFF, 32'h10000,
                      PLL_B_PERIOD);
+        uprate_frame("low mode, h 1.0, v 0xFFFF, stripe 8 of an 8 frame", 8, 32, 10, 33, 8, 32'h10000, 32'h0FFFF,
+                     PLL_B_PERIOD);
+        uprate_stripes("low mode, h 0xFFFF, v 0xFFFF, stripe 8", 32, 32, 33, 33, 8, 32'h0FFFF,
+                       32'h0FFFF, PLL_B_PERIOD, 1, 2);
         refill_frame("low mode, h 0xFFFF, v 0xC000, stripe 8", 248, 64, 249, 50, 8, 32'h0FFFF, 32'h0C000,
                      PLL_B_PERIOD);
         write_ok(REG_CLKSEL, 32'h0);
@@ -2834,6 +2923,7 @@ module dpu_tb;
         case (test_name)
             "workload":  test_workload();
             "upscale":   test_upscale();
+            "uprate":    test_uprate();
             "downscale": test_downscale();
             "low":       test_low();
             "clkswitch": test_clkswitch();

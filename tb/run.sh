@@ -7,7 +7,13 @@
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-BUILD=${BUILD:-$ROOT/build/tb}
+# VTAPS=4 or 5 builds the design and the bench at that tap count
+VTAPS=${VTAPS:-3}
+if [ "$VTAPS" = 3 ]; then
+    BUILD=${BUILD:-$ROOT/build/tb}
+else
+    BUILD=${BUILD:-$ROOT/build/tb-vtaps$VTAPS}
+fi
 TESTS=(workload upscale downscale low clkswitch resets sweep apb axi hist stripes random)
 PERIOD_NS=1.0
 
@@ -30,8 +36,8 @@ fi
 verilator --binary --timing -j 4 --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     -DFUNCTIONAL --x-initial unique --x-assign unique \
-    --top-module dpu_tb --Mdir "$BUILD/obj" -o dpu_tb \
-    -CFLAGS -O1 \
+    --top-module dpu_tb -GVTAPS="$VTAPS" --Mdir "$BUILD/obj" -o dpu_tb \
+    --output-split 30000 -CFLAGS -O1 \
     "${SOURCES[@]}" > "$BUILD/build.log" 2>&1 || { tail -40 "$BUILD/build.log"; exit 1; }
 
 # ----------------------------------------------------------------------------
