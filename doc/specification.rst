@@ -344,16 +344,18 @@ row of W = CE - CS + 1 pixels passes the line buffers' write port in W - 3 or
 W - 4 cycles, one more when those words span two source beats. Each unit
 computes the next stripe's geometry while the current stripe runs, so with
 v = 1.0 a stripe change costs no output cycle either. With the vertical
-filter in use, the last output row of a stripe holds three of the four line
-buffers and the first row of the next stripe needs two source rows, so a
-stripe change waits for one source row to be written after the last row has
-been read: up to W + 12 cycles, which at 64 output rows gives 0.98 at
-STRIPE_WIDTH = 8 and 0.99 at 64. Downscaling consumes fetched input pixels at
-one per cycle, apart from the words that go to the head copies together. A
-pass that scales down vertically while it scales up horizontally writes one
-buffer per output row while it reads the others, and runs at about 0.65
-output pixels per cycle (h = 2/3, v = 2.0, 160-pixel stripes). The full rate holds with a read latency up to 150 ns: the destination FIFO
-holds 256 ns of pixels at 1.0 Gpixel/s.
+filter in use, the last output row of a stripe holds VTAPS of the VTAPS + 1
+line buffers and the first row of the next stripe needs VTAPS - (VTAPS - 1)
+/ 2 source rows, so a stripe change waits for R = VTAPS - 1 - (VTAPS - 1) / 2
+source rows (one at VTAPS = 3, two at 4 and 5) to be written after the last
+row has been read: up to R * (W + 12) cycles, which at 64 output rows and
+VTAPS = 3 gives 0.98 at STRIPE_WIDTH = 8 and 0.99 at 64. Downscaling
+consumes fetched input pixels at one per cycle, apart from the words that go
+to the head copies together. A pass that scales down vertically while it
+scales up horizontally writes one buffer per output row while it reads the
+others, and runs at about 0.65 output pixels per cycle (h = 2/3, v = 2.0,
+160-pixel stripes). The full rate holds with a read latency up to 150 ns: the
+destination FIFO holds 256 ns of pixels at 1.0 Gpixel/s.
 
 3.9 Undefined cases
 -------------------

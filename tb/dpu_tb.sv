@@ -6,7 +6,8 @@
 `timescale 1ns/1ps
 
 // The design's vertical tap count: 3 as built, 4 and 5 accepted. The bench
-// passes it to the design, and the fetch plan depends on it.
+// cannot read the design's parameter, and the fetch plan depends on it, so
+// a build at another count sets both (tb/run.sh).
 module dpu_tb #(
     parameter VTAPS = 3
 );
@@ -131,9 +132,7 @@ module dpu_tb #(
     // Design and memory
     // ------------------------------------------------------------------------
 
-    dpu #(
-        .VTAPS (VTAPS)
-    ) dut (
+    dpu dut (
         .pll_a       (pll_a),
         .pll_b       (pll_b),
         .fclk        (fclk),

@@ -29,6 +29,14 @@ mkdir -p "$BUILD"
 # ----------------------------------------------------------------------------
 
 SOURCES=(rtl/*.v rtl/models/*.v tb/cells/*.v tb/axi_memory.sv tb/dpu_tb.sv)
+
+# At another tap count the design is built from a copy of its top whose
+# parameter default is that count, and the bench's parameter is set to match
+if [ "$VTAPS" != 3 ]; then
+    sed "s/^    parameter VTAPS = 3$/    parameter VTAPS = $VTAPS/" rtl/dpu.v > "$BUILD/dpu.v"
+    grep -q "^    parameter VTAPS = $VTAPS\$" "$BUILD/dpu.v" || { echo "VTAPS $VTAPS not set in the top's copy"; exit 1; }
+    SOURCES=("$BUILD/dpu.v" $(ls rtl/*.v | grep -v '^rtl/dpu\.v$') rtl/models/*.v tb/cells/*.v tb/axi_memory.sv tb/dpu_tb.sv)
+fi
 if [ -n "${DPU_STUB:-}" ]; then
     SOURCES=(tb/cells/*.v "$DPU_STUB" tb/axi_memory.sv tb/dpu_tb.sv)
 fi
