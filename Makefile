@@ -9,7 +9,7 @@ NUM_CORES    ?= 8
 SIGNOFF      := signoff run signoff/dpu.toml
 FLOW         := $(MAKE) -C flow NUM_CORES=$(NUM_CORES)
 
-.PHONY: ci cases model bench switch switch-netlist scan xcheck resets check-rtl synth floorplan place cts shift route final \
+.PHONY: ci cases model bench bench-taps switch switch-netlist scan xcheck resets check-rtl synth floorplan place cts shift route final \
         eco early check-floorplan check-clocks check-slvt check-gating signoff views check-views clean
 
 # ----------------------------------------------------------------------------
@@ -46,6 +46,12 @@ check-rtl: model
 
 bench:
 	tb/run.sh all
+
+# The upscaling rate runs with the design and the bench built at the other
+# accepted tap counts (about 20 minutes of build each)
+bench-taps:
+	VTAPS=4 tb/run.sh uprate
+	VTAPS=5 tb/run.sh uprate
 
 switch:
 	tests/switch/run.sh

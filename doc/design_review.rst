@@ -57,7 +57,11 @@ the pipe side's table busy level are each caught.
        0.800 at stripe 8 and h = 0xFFFF).
      - ``upscale``, goal bench_upscale_pixels_per_kcycle >= 996, and four
        upscaling passes held to 996 (stripes 248, 64 and 8, high and low
-       mode), which gave 992.1 to 800.0 before the head lane
+       mode), which gave 992.1 to 800.0 before the head lane; vertical-only
+       passes and interior stripes whose rows are W = n + 3 pixels, held to
+       996 (``uprate``; 885.5 and 938.7 at STRIPE_WIDTH 8 before the row's
+       coefficients were read ahead and a row was made ready as its last
+       pixel was written, commit 71a57b2)
    * - DR-3
      - The three overlap columns of every scaled stripe row pass the
        single-port line buffers, so distinct source pixels arrive at 253/256.
@@ -499,22 +503,27 @@ it has since been fixed.
        (+6.7 ps); nothing in the flow would show a TT-only miss before the
        sign-off does.
      - run R11 (runs/R11_closure.rst, section 4)
-   * - With the vertical filter in use, a stripe change waits for one
-       source row to be written once the last row of the previous stripe
-       has been read, up to W + 12 cycles, so a short frame with narrow
-       stripes runs below 996 output pixels per 1000 cycles (979.9 at
-       STRIPE_WIDTH 8, h 0xFFFF, v 0xC000 and 64 rows; 989.7 at 64 wide and
-       v 0x4000).
+   * - With the vertical filter in use, a stripe change waits for
+       R = VTAPS - 1 - (VTAPS - 1) / 2 source rows (one at VTAPS = 3, two at
+       4 and 5) to be written once the last row of the previous stripe has
+       been read, up to R * (W + 12) cycles, so a frame with several
+       stripes runs below 996 output pixels per 1000 cycles: at VTAPS = 3,
+       977.1 (512 x 32, STRIPE_WIDTH 128, h 1.0, v 0x8000) to 993.5; at 4
+       and 5, 976.0 (248 x 64, STRIPE_WIDTH 8, h 0xFFFF, v 0xC000) to
+       980.8, and 997.0 at 2x.
      - moderate
-     - Stands, within the macro set: at VTAPS = 3 the last output row of a
-       stripe holds three of the four line buffers, and the first row of the
-       next needs two source rows. The specification, section 3.8, states
-       the cost, and the README lists the miss. The same write port bounded
+     - Stands, within the macro set: the last output row of a stripe holds
+       VTAPS of the VTAPS + 1 line buffers, each of them read in every
+       cycle in which that row takes a column, and the first row of the
+       next stripe needs R + 1 source rows, of which only one can be
+       written before the last row has been read. The specification, section 3.8, states the
+       bound, and the README lists the miss. The same write port bounded
        every scaled row to n / W until a row's first words went to the head
        copies together (commit ba7eef2); the stripe geometry, which cost
-       about 17 cycles a stripe change, is now computed ahead.
-     - ``upscale`` (passes with the vertical filter in use, against the
-       stated bound)
+       about 17 cycles a stripe change, is computed ahead.
+     - ``upscale`` and ``uprate`` (frames with several stripes and the
+       vertical filter in use, against the stated bound; ``make
+       bench-taps`` at VTAPS = 4 and 5)
    * - The run-time library copies of flow/liberty_icg.tcl are written into
        the build's objects folder by each session that reads them; two
        sessions started at the same moment on the same folder can collide
