@@ -41,7 +41,7 @@ FLOORPLAN_INPUTS := outline.tcl floorplan.tcl pins.tcl macros.tcl tapcell.tcl pd
                     scan_replace.tcl
 PLACE_INPUTS     := scan_stitch.tcl pre_resize.tcl post_resize.tcl
 CTS_INPUTS       := pre_cts.tcl post_cts.tcl
-SHIFT_INPUTS     := shift.tcl mode_check.tcl liberty_icg.tcl $(PROJECT)/constraints/scan_shift.sdc \
+SHIFT_INPUTS     := shift.tcl shift_setup.tcl mode_check.tcl liberty_icg.tcl $(PROJECT)/constraints/scan_shift.sdc \
                     $(PROJECT)/constraints/high.sdc $(PROJECT)/constraints/low.sdc
 ROUTE_INPUTS     :=
 FINAL_INPUTS     := pre_final.tcl
@@ -94,15 +94,21 @@ cts: place
 
 # Shift-mode hold and removal are repaired on the built tree, against the
 # scan_shift constraints alone (4_2_shift.odb, which replaces 4_cts.odb);
-# high and low are then checked at both corners. ORFS's run target pipes
+# shift_setup.tcl then swaps cells for high-mode setup below the post-tree
+# margin, and high, low and scan_shift are checked at both corners. ORFS's
+# run target pipes
 # through tee and loses the exit status, so each session's own output file
 # is the proof that it finished.
 shift: cts
 	$(call run_stage,shift,$(SHIFT_INPUTS),cts,\
-	    rm -f $(BUILD)/results/4_2_shift.odb $(BUILD)/results/4_2_mode_*.ok && \
+	    rm -f $(BUILD)/results/4_2_shift.odb $(BUILD)/results/4_2_shift_setup.odb \
+	        $(BUILD)/results/4_2_mode_*.ok && \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/shift.tcl RUN_LOG_NAME_STEM=4_2_shift && \
 	    test -f $(BUILD)/results/4_2_shift.odb && \
-	    for mode in high low; do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/shift_setup.tcl RUN_LOG_NAME_STEM=4_2_shift_setup && \
+	    test -f $(BUILD)/results/4_2_shift_setup.odb && \
+	    mv $(BUILD)/results/4_2_shift_setup.odb $(BUILD)/results/4_2_shift.odb && \
+	    for mode in high low scan_shift; do \
 	        DPU_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(CURDIR)/mode_check.tcl RUN_LOG_NAME_STEM=4_2_check_$$mode && \
 	        ! grep -q "ERROR" $(BUILD)/logs/4_2_check_$$mode.log && \
 	        grep -q "FLW-0963.*$$mode fast hold" $(BUILD)/logs/4_2_check_$$mode.log || exit 1; \

@@ -8,9 +8,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/liberty_icg.tcl
 
 # The shift repair may only add delay where the functional modes can afford
-# it. This session reads one functional mode's constraints on the repaired
-# database and fails when setup or hold is negative at either corner on the
-# placement estimate.
+# it. This session reads one mode's constraints (high, low, or scan_shift
+# after shift_setup.tcl's swaps) on the repaired database and fails when
+# setup or hold is negative at either corner on the placement estimate.
 set mode $::env(DPU_MODE)
 set ::clock_tree_built 1
 file copy -force $::env(PROJECT_DIR)/constraints/$mode.sdc $::env(RESULTS_DIR)/4_2_check_$mode.sdc
