@@ -406,7 +406,9 @@ it has since been fixed.
        least two cycles a row, never holds all four buffers. Frames with
        sources of two to seven columns, steps of 1/16 to 1/4 and fast
        memory did not catch it. Both rest on reasoning and simulation, not
-       a proof. A third survivor of that draw, u_unpack's address bit 0
+       a proof; the reasoning was written for that draw, whose row start
+       has since changed (commit 71a57b2), and it was not redone for the
+       new one, on which both still survive. A third survivor of that draw, u_unpack's address bit 0
        cleared while no pixel is taken, is caught by the starved-source
        case added to bench run ``upscale``.
      - sign-off mutants (26 of 30 and 18 of 20 control caught at commit

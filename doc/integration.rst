@@ -188,8 +188,8 @@ again. The block then has no pipe clock until that PLL runs again.
 
 Release 1.1 removes the requirement: a source may stop high or low. Its
 switch, first built as an ECO on release 1.0's database, is part of the RTL
-from commit 988a59f on and is laid out from RTL by runs R14 and R15. Each
-gated clock passes an AND gate, driven by a force flop of its own source,
+from commit 988a59f on and is laid out from RTL by runs R14, R15 and R16.
+Each gated clock passes an AND gate, driven by a force flop of its own source,
 in front of the OR gate. Three pclk flops, which pclk_rst_n does not reset,
 sample pipe_rst_n at the port, so that 20 to 30 ns after pipe_rst_n falls
 (40 ns when the first stage resolves late) both force flops are set
@@ -554,7 +554,8 @@ applicable); every own check of the ECO passed (runs/R13_eco.rst). The
 release run of 1.1 from a fresh clone has not been made, so release 1.1
 is not yet released; release 1.0 stays the signed-off release.
 
-The sources now carry the switch combiner and the upscaling mend in their
-RTL. Their layout run R15 (runs/R15_outline_grid.rst) keeps release 1.0's
-outline and pins, with M7 straps every 6.25 um in the grid. The figures of
-this document are release 1.0's unless they name R15.
+The sources now carry the switch combiner, the upscaling mend and the
+vertical filter's row start in their RTL. Their layout runs R15
+(runs/R15_outline_grid.rst) and R16 (runs/R16_row_start.rst) keep release
+1.0's outline and pins, with M7 straps every 6.25 um in the grid. The
+figures of this document are release 1.0's unless they name R15 or R16.

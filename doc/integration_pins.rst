@@ -3,10 +3,10 @@
 .. Outline and pins of the routed block, generated
 .. ==========================================================================
 
-.. Written by scripts/pin_table.tcl from build/flow/results/6_final.odb (run R15).
+.. Written by scripts/pin_table.tcl from build/flow/results/6_final.odb (run R16).
 .. Run the script again on a new database instead of editing this file.
 
-The outline of the routed database of run R15 is given below, in um from
+The outline of the routed database of run R16 is given below, in um from
 the die's lower left corner. The PLL keep-out is a routing obstruction on
 M1, M2, M3, M4, M5, M6, M7, M8, M9, Pad, and the placement
 blockage adds its halo.
@@ -20,7 +20,7 @@ PLL keep-out        156.020, 0.000   196.020, 40.000   40.00 x 40.00
 Placement blockage  154.020, 0.000   196.020, 42.000   42.00 x 42.00
 ==================  ===============  ================  ===============
 
-The 804 signal pins of run R15 are listed below, the north edge
+The 804 signal pins of run R16 are listed below, the north edge
 from west to east, then the west edge from south to north, then the PLL pins. A
 bus is one row while its pins are adjacent with consecutive indices. A
 position is the pin centre, taken along the edge for edge pins and given from
@@ -84,7 +84,7 @@ pll_a             in   keep-out west   M4     1     x 155.900, y 19.980
 pll_b             in   keep-out north  M5     1     x 176.028, y 40.120
 ================  ===  ==============  =====  ====  ====================  ==========
 
-The pin shapes of run R15 are listed below by side and layer.
+The pin shapes of run R16 are listed below by side and layer.
 
 ==============  =====  ====  ===================
 Side            Layer  Pins  Width x height (um)
@@ -95,7 +95,7 @@ keep-out north  M5     1     0.024 x 0.240
 keep-out west   M4     1     0.240 x 0.024
 ==============  =====  ====  ===================
 
-The 60 supply pins of run R15 are the vertical straps of the top
+The 60 supply pins of run R16 are the vertical straps of the top
 mesh layer. They are listed below by net and by length, with the centre of
 each strap.
 

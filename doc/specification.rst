@@ -349,7 +349,8 @@ line buffers and the first row of the next stripe needs VTAPS - (VTAPS - 1)
 / 2 source rows, so a stripe change waits for R = VTAPS - 1 - (VTAPS - 1) / 2
 source rows (one at VTAPS = 3, two at 4 and 5) to be written after the last
 row has been read: up to R * (W + 12) cycles, which at 64 output rows and
-VTAPS = 3 gives 0.98 at STRIPE_WIDTH = 8 and 0.99 at 64. Downscaling
+h near 1 leaves at least 0.95 at STRIPE_WIDTH = 8 and 0.98 at 64 with
+VTAPS = 3, 0.92 and 0.97 with VTAPS = 4 or 5. Downscaling
 consumes fetched input pixels at one per cycle, apart from the words that go
 to the head copies together. A pass that scales down vertically while it
 scales up horizontally writes one buffer per output row while it reads the
