@@ -42,4 +42,7 @@ R15   1845ff6    shift       -0.3         --     +9.7 FF  not run   not run   fi
 R15   30681b3    routed      +8.2         0      +6.0 FF  0         0         M7 straps 6.25 um; leaf at 61.4 ps TT
 R15   2409dc9    global rt.  +0.7         0      +15.0    0         not run   leaf target 40 ps; 262 endpoints repaired
 R15   2409dc9    routed      +6.2         0      +2.3 FF  0         0         eco: 4 hold buffers, 1 Vt swap; signed off
+R16   74c9e9a    shift       -2.0         --     +8.6 FF  not run   not run   row start; shift hold buffers on an address
+R16   ab692a2    global rt.  +0.2         0      met      0         not run   1 swap after shift; 258 endpoints repaired
+R16   ab692a2    routed      +14.2        0      +8.0 FF  0         0         eco: 1 Vt swap; signed off
 ===== ========== =========== ============ ====== ======== ========= ========= ===========================
