@@ -2812,6 +2812,31 @@ module dpu_tb #(
         run_case("edge", 1'b1, 5'h0);
         traffic(60, 95);
         run_case("crop", 1'b1, 5'h0);
+        stripe_change_cost();
+    endtask
+
+    // Specification 3.8: in an unscaled pass a stripe change costs one
+    // cycle, so a frame of S stripes passes its write port in S - 1 cycles
+    // more than its pixels. Read data returns 20 ns after each AR, every
+    // channel always ready. Counted from the first write beat to the last,
+    // which leaves out the first beat's eight pixels; fclk sampling adds up
+    // to about one fclk cycle at each end, hence the three cycles allowed.
+    task automatic stripe_change_cost();
+        int  stripes;
+        real cycles;
+        real extra;
+        traffic(20, 100);
+        u_memory.b_delay_ps = 10000;
+        predicted_frame_setup(256, 8, 256, 8, 8, 0, 5'h0, 8'hFF);
+        predicted_frame("unscaled, 32 stripes of 8");
+        stripes = 256 / 8;
+        cycles  = (u_memory.w_last_time - u_memory.w_first_time) / period_a;
+        extra   = cycles - (expect_pixels - 8);
+        $display("- unscaled, 32 stripes of 8: %0.1f cycles for %0d pixels after the first beat, %0.1f more (stated: %0d)",
+                 cycles, expect_pixels - 8, extra, stripes - 1);
+        if (extra > (stripes - 1) + 3.0)
+            fail($sformatf("unscaled, 32 stripes of 8: %0.1f cycles more than the pixels, over the stated %0d stripe changes",
+                           extra, stripes - 1));
     endtask
 
     // Unscaled frames of random shape, colour settings, traffic and pipe
