@@ -405,14 +405,28 @@ it has since been fixed.
        taking the last one, and in that gap the writer, which needs at
        least two cycles a row, never holds all four buffers. Frames with
        sources of two to seven columns, steps of 1/16 to 1/4 and fast
-       memory did not catch it. Both rest on reasoning and simulation, not
-       a proof; the reasoning was written for that draw, whose row start
-       has since changed (commit 71a57b2), and it was not redone for the
-       new one, on which both still survive. A third survivor of that draw, u_unpack's address bit 0
+       memory did not catch it. That reasoning was written for the row
+       start before commit 71a57b2. On the current RTL a copy of the
+       bench outside the repository counted the cycles in which the
+       release choice reaches free_keep_row and u_unpack asks for a
+       buffer in the next one: none in 28 frames of stripe widths 8 to
+       512, steps of 1/16 to 3 and read latencies of 20 to 300 ns, and 5
+       in the twelve runs. Four are a frame's first row, whose source came
+       before u_vscale's preparation reached PREP_WAIT; free_keep_row is
+       1 there and the mutant holds the row back one cycle, which no bench
+       check times to the cycle. One, in run ``random``, finds the writer
+       four rows beyond the oldest kept row, so free_keep_row is 0 and the
+       mutant lets a fifth row start into that row's buffer in the cycle
+       in which the next row is taken; that run's output still matched.
+       The second event contradicts the reasoning above (the writer holds
+       all four buffers in that gap). No bench run catches the mutant and
+       nothing proves it harmless; the frame_on survivor rests on the
+       reasoning above. A third survivor of that draw, u_unpack's address bit 0
        cleared while no pixel is taken, is caught by the starved-source
        case added to bench run ``upscale``.
      - sign-off mutants (26 of 30 and 18 of 20 control caught at commit
-       818203a, before the starved-source case); bench ``upscale``
+       818203a, before the starved-source case; both survive again at
+       commit fa7eac4); bench ``upscale``
    * - force_b never set, a mutant of the release 1.1 switch that the
        sign-off's draw of the patched RTL left alive (run R13): the bench's
        pll_b never stopped, so no run needed the force.
