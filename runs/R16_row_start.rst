@@ -14,9 +14,8 @@ whose inputs to those stages are the same files as 71a57b2's; its shift
 stage stopped on high-mode setup (section 2), and the shift stage and every
 stage after it ran again at commit ab692a2 in the same folder, whose
 content stamps kept the stages before it. The own checks and the sign-off
-read the eco stage's database of that build. It is not a release run: that
-needs ``signoff run signoff/dpu.toml --release`` as well, which was not
-made.
+read the eco stage's database of that build. Its record and release runs,
+on the same database at commit fa7eac4, are section 5.
 
 1 The rate and its causes
 =========================
@@ -193,7 +192,7 @@ routing, drc,   0 router markers; 258 deck rules on 80 of 400 windows; LVS match
 lvs
 gatesim,        pass; mutants 27 of 30 and 18 of 20 control caught; survivors 3, 4, 15
 mutants,        (all) and 99 as before, and control 111 (u_unpack rows_left == 0
-equiv, rtl      stuck at 0 in stripe_begin), which no bench run catches yet
+equiv, rtl      stuck at 0 in stripe_begin), caught from commit fa7eac4 (section 5)
 faults          5 of 5 caught
 record          19 of 19 figures within 2% of runs/signoff.csv (R15's)
 =============== ========================================================================
@@ -212,10 +211,53 @@ passed, since the run above had started beside them on the same build.
 A clean clone of commit 9407b96 passed .ci/run with an empty HOME in 22
 minutes, beside the flow.
 
-5 Not run
+5 Record and release runs at commit fa7eac4
+===========================================
+
+Commit fa7eac4 adds the stripe-change case to bench run ``stripes`` and
+changes documents only; between ab692a2 and fa7eac4 no file under rtl/,
+flow/, constraints/, scripts/, signoff/, model/ or tests/ changed, nor
+design.json or the Makefile. The R16 clone was moved to fa7eac4 and its
+flow's content stamps read every stage up to date. The two runs below ran
+one after the other, beside bench builds outside the repository (and a
+CI run of commit 91c507f during the release run's last 15 minutes), from
+a second clone of fa7eac4 beside this checkout (so that the lock is
+compared) whose build folder is a link to R16's.
+
+``signoff run signoff/dpu.toml --record`` (68 minutes) ended::
+
+    SIGNOFF PASS dpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+It wrote its 17 figures into runs/signoff.csv, which until then held
+R15's. The figures equal R16's first sign-off (section 4): setup +14.2 ps,
+hold +8.0 ps, power 101.1 mW, 121,780 synthesized cells, 603,263 um of
+wire. The bench's runs took 60 s together (the sign-off notes that over
+40 s makes gatesim and mutants slow). The mutant draw caught 27 of 30 and
+18 of 20 control; control 111 (u_unpack's ``rows_left == 14'd0`` stuck at
+0 in stripe_begin), R16's survivor, is now caught by ``stripes``, and
+control 106 (u_pack's beat counter not cleared on abort), which R16's
+draw had set aside by rule, survives, as it did in release 1.0's draw.
+Survivors: 3, 4 and 15 (all), 99 and 106 (control).
+
+``signoff run signoff/dpu.toml --release`` (82 minutes) then ended::
+
+    SIGNOFF PASS dpu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the release bars applied, the lock compared (2 of 2), all seven
+project faults caught (the two release-only ones among them:
+fclk_root_delay by check-clocks, scan_si_to_d by the scan flush) and the
+record check 19 of 19 against the file just written.
+
+``make views`` in the R16 clone (stamps up to date) wrote the ten views
+and printed VIEWS PASS: 804 signal pins in netlist, LEF, both Liberty
+views and both SPEF files; 1,012 arcs at SS and FF; fclk to axi_arvalid
+391.2 ps at SS and 233.3 ps at FF. Its check rejected the damaged LEF
+copy (irq missing) and the damaged Liberty copy.
+
+6 Not run
 =========
 
-The release run (``signoff run signoff/dpu.toml --release``) was not made.
-``make views`` was not run on R16. The vertical-only and interior-stripe
-runs were not repeated at VTAPS 4 and 5 on R15's sources; the figures
-before the fix are at VTAPS 3.
+The vertical-only and interior-stripe runs were not repeated at VTAPS 4
+and 5 on R15's sources; the figures before the fix are at VTAPS 3.
+``make signoff`` was not run again at fa7eac4: its own checks do not read
+the bench, and section 4 gives their results on this database.

@@ -45,4 +45,5 @@ R15   2409dc9    routed      +6.2         0      +2.3 FF  0         0         ec
 R16   74c9e9a    shift       -2.0         --     +8.6 FF  not run   not run   row start; shift hold buffers on an address
 R16   ab692a2    global rt.  +0.2         0      met      0         not run   1 swap after shift; 258 endpoints repaired
 R16   ab692a2    routed      +14.2        0      +8.0 FF  0         0         eco: 1 Vt swap; signed off
+R16   fa7eac4    routed      +14.2        0      +8.0 FF  0         0         record and release runs: SIGNOFF PASS
 ===== ========== =========== ============ ====== ======== ========= ========= ===========================
