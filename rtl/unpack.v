@@ -167,12 +167,18 @@ module unpack #(
 
     wire [8:0] last_taken = {1'b0, address} + {5'd0, count} - 9'd1;
 
-    wire stripe_begin = frame_on && geometry_ready && (!stripe_on || (rows_left == 14'd0));
+    // The next stripe begins in the cycle in which its predecessor's last
+    // row ends, so that its first row starts in the cycle after, as a row
+    // inside a stripe does
+    wire last_row_end;
+    wire stripe_begin = frame_on && geometry_ready
+                        && (!stripe_on || (rows_left == 14'd0) || last_row_end);
 
     wire row_start = stripe_on && !in_row && !row_started && (rows_left != 14'd0)
                      && lb_row_free && have_beat;
     wire emit      = (in_row && have_beat) || row_start;
     wire row_end   = emit && count_ends_row;
+    assign last_row_end = row_end && (rows_left == 14'd1);
     wire beat_done = emit && (count_ends_beat || count_ends_row);
 
     wire [2:0] pixel_next       = stripe_begin ? cs[2:0] :

@@ -430,8 +430,13 @@ module vscale #(
     wire has_credit_now;
 
     wire head_busy  = !h_bypass && (head_count != 3'd4);
-    wire take       = (prep_state == PREP_WAIT) && ready && !head_hold && !head_busy && !rebase_due
-                      && (h_bypass || (heads_out != 2'd2));
+    // The next stripe's first row may be taken in the cycle of the rebase,
+    // so that its first read follows the last read of the stripe before.
+    // With no row held in the head lane the rebase is the tail lane's last
+    // read of the stripe's last row, formed here from registers alone.
+    wire rebase_read;
+    wire take       = (prep_state == PREP_WAIT) && ready && !head_hold && !head_busy
+                      && (!rebase_due || rebase_read) && (h_bypass || (heads_out != 2'd2));
     // The tail lane may take the row while its head is still issued, since
     // its own reads keep the row's buffers. A row without tail reads, or the
     // stripe's last row, whose last read releases every buffer, waits for
@@ -520,6 +525,7 @@ module vscale #(
     assign has_credit_now = has_credit;
 
     wire       issue      = tail_start || step;
+    assign     rebase_read = step && (reads_left == 9'd1) && read_last;
     wire       read_now   = tail_start || (step && (reads_left != 9'd0));
     wire       last_read  = tail_start ? (head_tail_reads == 9'd1)
                                        : (step && (reads_left == 9'd1));
@@ -563,7 +569,10 @@ module vscale #(
             reads_left <= reads_left_next;
             credits    <= credits_next;
             has_credit <= credit_next;
-            ready      <= (prep_state == PREP_WAIT) && !take && (rebase ? written_rebase : written_plain);
+            // While the rebase is due, the prepared row is the next stripe's
+            // and is counted against the writer's rows of that stripe
+            ready      <= (prep_state == PREP_WAIT) && !take
+                          && (rebase_due ? written_rebase : written_plain);
             if (tail_start) begin
                 slots_left     <= head_tail_slots - 9'd1;
                 read_next      <= {5'd0, head_tail_addr} + 8'd1;

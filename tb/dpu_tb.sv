@@ -1741,6 +1741,11 @@ module dpu_tb #(
                        period_a, 1, 2);
         uprate_stripes("h 0xFFFF, v 0xFFFF, stripe 248", 496, 16, 497, 17, 248, 32'h0FFFF, 32'h0FFFF,
                        period_a, 1, 1);
+        // Stripe changes with v = 1.0, short stripes of few rows
+        uprate_frame("h 1.0, v 1.0, stripe 8 of 8 rows", 256, 8, 258, 10, 8, 32'h10000, 32'h10000, period_a);
+        uprate_frame("h 1.0, v 1.0, stripe 8 of 16 rows", 256, 16, 258, 18, 8, 32'h10000, 32'h10000, period_a);
+        uprate_frame("h 1.0, v 1.0, stripe 16 of 8 rows", 512, 8, 514, 10, 16, 32'h10000, 32'h10000, period_a);
+        uprate_frame("h 0xFFFF, v 1.0, stripe 8 of 8 rows", 256, 8, 258, 10, 8, 32'h0FFFF, 32'h10000, period_a);
         // Stripe changes with the vertical filter in use
         refill_frame("h 0xFFFF, v 0x4000, stripe 64", 248, 64, 249, 18, 64, 32'h0FFFF, 32'h04000, period_a);
         refill_frame("h 0xF000, v 0x4000, stripe 8", 248, 64, 233, 18, 8, 32'h0F000, 32'h04000, period_a);
@@ -1753,6 +1758,10 @@ module dpu_tb #(
         write_ok(REG_CLKSEL, 32'h1);
         wait_clock_status(ST_CLK_B, "low mode");
         uprate_frame("low mode, h 0xFFFF, v 1.0, stripe 8", 248, 64, 249, 66, 8, 32'h0FFFF, 32'h10000,
+                     PLL_B_PERIOD);
+        uprate_frame("low mode, h 1.0, v 1.0, stripe 8 of 8 rows", 256, 8, 258, 10, 8, 32'h10000, 32'h10000,
+                     PLL_B_PERIOD);
+        uprate_frame("low mode, h 0xFFFF, v 1.0, stripe 8 of 8 rows", 256, 8, 258, 10, 8, 32'h0FFFF, 32'h10000,
                      PLL_B_PERIOD);
         uprate_frame("low mode, h 1.0, v 0xFFFF, stripe 8 of an 8 frame", 8, 32, 10, 33, 8, 32'h10000, 32'h0FFFF,
                      PLL_B_PERIOD);
@@ -2815,28 +2824,26 @@ module dpu_tb #(
         stripe_change_cost();
     endtask
 
-    // Specification 3.8: in an unscaled pass a stripe change costs one
-    // cycle, so a frame of S stripes passes its write port in S - 1 cycles
-    // more than its pixels. Read data returns 20 ns after each AR, every
-    // channel always ready. Counted from the first write beat to the last,
-    // which leaves out the first beat's eight pixels; fclk sampling adds up
-    // to about one fclk cycle at each end, hence the three cycles allowed.
+    // Specification 3.8: with v = 1.0 a stripe change costs no output
+    // cycle, so an unscaled frame passes its write port in as many cycles as
+    // it has pixels. Read data returns 20 ns after each AR, every channel
+    // always ready. Counted from the first write beat to the last, which
+    // leaves out the first beat's eight pixels; fclk sampling adds up to
+    // about one fclk cycle at each end, hence the three cycles allowed.
     task automatic stripe_change_cost();
-        int  stripes;
         real cycles;
         real extra;
         traffic(20, 100);
         u_memory.b_delay_ps = 10000;
         predicted_frame_setup(256, 8, 256, 8, 8, 0, 5'h0, 8'hFF);
         predicted_frame("unscaled, 32 stripes of 8");
-        stripes = 256 / 8;
         cycles  = (u_memory.w_last_time - u_memory.w_first_time) / period_a;
         extra   = cycles - (expect_pixels - 8);
-        $display("- unscaled, 32 stripes of 8: %0.1f cycles for %0d pixels after the first beat, %0.1f more (stated: %0d)",
-                 cycles, expect_pixels - 8, extra, stripes - 1);
-        if (extra > (stripes - 1) + 3.0)
-            fail($sformatf("unscaled, 32 stripes of 8: %0.1f cycles more than the pixels, over the stated %0d stripe changes",
-                           extra, stripes - 1));
+        $display("- unscaled, 32 stripes of 8: %0.1f cycles for %0d pixels after the first beat, %0.1f more (stated: 0)",
+                 cycles, expect_pixels - 8, extra);
+        if (extra > 3.0)
+            fail($sformatf("unscaled, 32 stripes of 8: %0.1f cycles more than the pixels, where stripe changes cost none",
+                           extra));
     endtask
 
     // Unscaled frames of random shape, colour settings, traffic and pipe
