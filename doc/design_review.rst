@@ -540,24 +540,22 @@ it has since been fixed.
      - ``upscale`` and ``uprate`` (frames with several stripes and the
        vertical filter in use, against the stated bound; ``make
        bench-taps`` at VTAPS = 4 and 5)
-   * - The line buffer writer spends one cycle between a stripe's last
-       source row and the next stripe's first: u_unpack counts its last
-       row out in one cycle and starts the next stripe's first row in the
-       one after. An unscaled pass follows the writer, so a frame of S
-       stripes takes S - 1 cycles more than its pixels: 984.9 output pixels
-       per 1000 cycles at 256 x 8 with STRIPE_WIDTH 8, and below 996
-       wherever a stripe holds fewer than 249 output pixels.
+   * - With v = 1.0 a stripe change cost one output cycle: u_unpack began
+       the next stripe only once its count of rows read zero, a cycle after
+       the last row ended, and u_vscale took the next stripe's first row
+       only after the rebase, a cycle after the last read. A frame of S
+       stripes took S - 1 cycles more than its pixels: 984.9 output pixels
+       per 1000 cycles at 256 x 8 with STRIPE_WIDTH 8, below 996 wherever a
+       stripe held fewer than 249 output pixels.
      - minor
-     - Stands; the specification, section 3.8, states the cost and the
-       README lists the miss. A display-sized frame loses one cycle in
-       STRIPE_WIDTH x OUT_HEIGHT pixels (one in 552,960 at 256 x 2160).
-       Found while a test was written for a surviving control mutant,
-       stripe_begin without its rows_left == 0 term, which costs two
-       cycles a change: the ``stripes`` run holds a frame of 32 stripes of
-       8 to the stated cost (31.2 cycles over the pixels, 31 stated, 3
-       allowed for fclk sampling) and failed with that mutant in a copy of
-       the RTL (62.5 cycles).
-     - bench ``stripes``
+     - Mended (commit 815c829): u_unpack begins the next stripe in the
+       cycle in which the last row ends, and u_vscale takes the next
+       stripe's first row in the cycle of the rebase, its readiness
+       counted against the next stripe's rows while the rebase is due.
+       The ``stripes`` run holds an unscaled frame of 32 stripes of 8 to
+       no cycle a change (3 allowed for fclk sampling) and the rate runs
+       time frames of 8 and 16 rows in stripes of 8 and 16 with v = 1.0.
+     - bench ``stripes`` and ``upscale`` (``uprate`` at VTAPS 4 and 5)
    * - The run-time library copies of flow/liberty_icg.tcl are written into
        the build's objects folder by each session that reads them; two
        sessions started at the same moment on the same folder can collide

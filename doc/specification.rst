@@ -342,15 +342,13 @@ output cycle (section 3.4), and when h is not 1.0 a source row's words before
 the tail's first address are written to the head copies in one cycle, so a
 row of W = CE - CS + 1 pixels passes the line buffers' write port in W - 3 or
 W - 4 cycles, one more when those words span two source beats. Each unit
-computes the next stripe's geometry while the current stripe runs. The line
-buffer writer still spends one cycle between a stripe's last source row and
-the next stripe's first, and an unscaled pass, whose output follows the
-writer, loses that cycle: a frame of S stripes takes S - 1 cycles more than
-its pixels, which leaves 0.996 or more only where a stripe holds at least
-249 output pixels (at STRIPE_WIDTH = 8, 32 rows or more). Upscaling with
-v = 1.0 loses at most that cycle at a stripe change, and less where its
-writer has cycles to spare. With the vertical
-filter in use, the last output row of a stripe holds VTAPS of the VTAPS + 1
+computes the next stripe's geometry while the current stripe runs. With
+v = 1.0 a stripe change costs no output cycle: the line buffer writer
+begins the next stripe's first source row in the cycle after the last row
+of the stripe before, as it does inside a stripe, and the vertical filter
+takes the next stripe's first output row in the cycle of its last read of
+the stripe before, so that the row's first read follows at once. With the
+vertical filter in use, the last output row of a stripe holds VTAPS of the VTAPS + 1
 line buffers and the first row of the next stripe needs VTAPS - (VTAPS - 1)
 / 2 source rows, so a stripe change waits for R = VTAPS - 1 - (VTAPS - 1) / 2
 source rows (one at VTAPS = 3, two at 4 and 5) to be written after the last
