@@ -46,4 +46,6 @@ R16   74c9e9a    shift       -2.0         --     +8.6 FF  not run   not run   ro
 R16   ab692a2    global rt.  +0.2         0      met      0         not run   1 swap after shift; 258 endpoints repaired
 R16   ab692a2    routed      +14.2        0      +8.0 FF  0         0         eco: 1 Vt swap; signed off
 R16   fa7eac4    routed      +14.2        0      +8.0 FF  0         0         record and release runs: SIGNOFF PASS
+R17   815c829    global rt.  +0.1         0      met      0         not run   stripe change with v = 1.0; 40 hold buffers
+R17   815c829    routed      +12.7        0      +4.9 FF  0         0         eco: 1 Vt swap; SIGNOFF PASS, 30 passed
 ===== ========== =========== ============ ====== ======== ========= ========= ===========================

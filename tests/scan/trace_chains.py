@@ -138,10 +138,16 @@ class Netlist:
         return found
 
     def source(self, net):
-        """Port that drives a net through buffers and inverters, and its inversions."""
+        """Port that drives a net through buffers and inverters, and its inversions.
+        The repair's fanout chains can be many buffers deep, so the walk has no
+        depth limit; a net met twice is a loop and is named as the source."""
         inversions = 0
-        for _ in range(64):
+        seen = set()
+        while True:
             net = self.find(net)
+            if net in seen:
+                return "a buffer loop at " + net, inversions
+            seen.add(net)
             if net not in self.driver:
                 return net, inversions
             inst, pin = self.driver[net]
@@ -150,7 +156,6 @@ class Netlist:
                 return inst, inversions
             inversions += kind == "inverter"
             net = self.pins[inst]["A"]
-        return net, inversions
 
 
 # ----------------------------------------------------------------------------
